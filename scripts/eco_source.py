@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Patched copy of the design's sources for an ECO.
+
+Copies rtl/, tb/, sim/ and design.json into a staging folder, applies the ECO's patches there,
+and points the copy's design description at the copied files. The staging folder is then
+synchronised into the output folder by content, so that a file whose content is unchanged keeps
+its date and the stages keyed on it are not redone.
+"""
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--out", required=True, help="folder of the patched copy, relative to the project root")
+parser.add_argument("patches", nargs="+", help="patches in the order they apply, with a/ and b/ prefixes")
+args = parser.parse_args()
+
+root = os.getcwd()
+os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.out)) or ".") as stage:
+    for folder in ("rtl", "tb", "sim"):
+        shutil.copytree(os.path.join(root, folder), os.path.join(stage, folder))
+    shutil.copy(os.path.join(root, "design.json"), stage)
+    for patch in args.patches:
+        result = subprocess.run(["git", "apply", "--verbose", "--unsafe-paths", "--directory=",
+                                 os.path.abspath(patch)], cwd=stage, capture_output=True, text=True)
+        sys.stdout.write(result.stderr)
+        if result.returncode != 0:
+            sys.exit(f"FAIL eco source: {patch} does not apply")
+
+    # The copy's design description names the copied files from the project root
+    prefix = args.out.rstrip("/") + "/"
+    design_file = os.path.join(stage, "design.json")
+    with open(design_file) as handle:
+        design = json.load(handle)
+    def moved(path):
+        return prefix + path if path.split("/")[0] in ("rtl", "tb", "sim") else path
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"])
+    with open(design_file, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+    os.makedirs(args.out, exist_ok=True)
+    subprocess.run(["rsync", "-rc", "--delete", stage + "/", args.out + "/"], check=True)
+print(f"eco source: {args.out} from {len(args.patches)} patches")
