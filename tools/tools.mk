@@ -190,8 +190,8 @@ ECO_SETTINGS := SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=15 \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*' \
 	FILL_CELLS='FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L'
 
-.PHONY: eco
-eco: $(RESULTS)/6_final.def
+.PHONY: timing-eco
+timing-eco: $(RESULTS)/6_final.def
 	DB_IN=$(RESULTS)/6_final.odb DB_OUT=$(RESULTS)/7_eco.odb DEF_OUT=$(RESULTS)/7_eco.def \
 	ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc REPORTS_DIR=$(RUN_DIR)/reports \
 	ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow.spef ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast.spef \
@@ -324,3 +324,91 @@ drop-estimate: $(ESTIMATE_DB)
 		$(LAYPNR) -exit -no_init -threads 2 $(LAYOUT_DIR)/drop_estimate.tcl > $(ESTIMATE_DIR)/$$net.log 2>&1 & \
 	done; wait; \
 	python3 scripts/drop_summary.py $(foreach net,VDD VDD_SW VSS,$(ESTIMATE_DIR)/$(net).voltage.csv)
+
+# Functional ECO on the routed database of $(RUN): the patched RTL (eco/*.patch on a copy of the
+# sources) is synthesized as the block is, and flow/functional_eco.tcl brings its changed cones
+# into the routed database. The flow's final stage and GDS then run in an ECO run folder of their
+# own. Every stage is keyed on the content of its inputs, like the block's.
+ECO_NAME ?= eco1
+ECO_DIR := $(PROJECT_DIR)/build/eco
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_RUN := $(RUN)_$(ECO_NAME)
+ECO_RUN_DIR := $(PROJECT_DIR)/build/flow/$(ECO_RUN)
+ECO_RESULTS := $(ECO_RUN_DIR)/results
+ECO_KEYS := $(ECO_RUN_DIR)/keys
+ECO_FINAL := $(ECO_DIR)/final
+ECO_HOLD_MARGIN ?= 15
+ECO_FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_R $(cell)_ASAP7_75t_L)
+ECO_INPUTS := eco/changed_registers.txt scripts/eco_cones.py flow/functional_eco.tcl flow/supply.tcl
+
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	FLOW_DIR=$(LAYOUT_DIR) \
+	CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints \
+	WORK_HOME=$(ECO_RUN_DIR) \
+	RESULTS_DIR=$(ECO_RESULTS) \
+	LOG_DIR=$(ECO_RUN_DIR)/logs \
+	REPORTS_DIR=$(ECO_RUN_DIR)/reports \
+	OBJECTS_DIR=$(ECO_RUN_DIR)/objects \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: eco-source eco-synth eco eco-keys
+
+# The patched copy; files whose content is unchanged keep their dates
+eco-source:
+	python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+$(ECO_KEYS)/synth.key: eco-source
+	@mkdir -p $(ECO_KEYS)
+	$(call write_key,$(ECO_RTL_FILES) tools/synth.tcl $(CONSTRAINT_FILES),$(ECO_RTL_FILES) $(shell $(GATESYN) --version))
+
+$(ECO_SYNTH)/shimmy_ilv.v: $(ECO_KEYS)/synth.key
+	mkdir -p $(ECO_SYNTH)
+	SYNTH_OUT=$(ECO_SYNTH) SYNTH_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_PARAMETERS="" \
+	SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc \
+	$(GATESYN) tools/synth.tcl > $(ECO_SYNTH)/synth.log 2>&1
+
+eco-synth: $(ECO_SYNTH)/shimmy_ilv.v
+
+$(ECO_KEYS)/eco.key: $(ECO_SYNTH)/shimmy_ilv.v $(RESULTS)/6_final.def eco-keys
+	@mkdir -p $(ECO_KEYS)
+	$(call write_key,$(ECO_SYNTH)/shimmy_ilv.v $(RESULTS)/6_final.odb $(ECO_INPUTS),$(ECO_HOLD_MARGIN) $(shell $(LAYPNR) -version))
+
+# The routed ECO, written as the ECO run's routed database for the flow's final stage
+$(ECO_RESULTS)/5_route.odb: $(ECO_KEYS)/eco.key
+	rm -rf $(ECO_RESULTS) $(ECO_RUN_DIR)/logs $(ECO_RUN_DIR)/reports $(ECO_RUN_DIR)/objects
+	mkdir -p $(ECO_RESULTS) $(ECO_RUN_DIR)/logs $(ECO_RUN_DIR)/reports $(ECO_RUN_DIR)/objects
+	cp $(RUN_DIR)/objects/fakeregfile_128x64.lef $(ECO_RUN_DIR)/objects/
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	tclsh scripts/register_names.tcl $(RUN_DIR)/synth/shimmy_ilv.v > $(ECO_RUN_DIR)/layout_registers.txt
+	python3 scripts/eco_cones.py $(ECO_SYNTH)/shimmy_ilv.v eco/changed_registers.txt \
+		$(ECO_RUN_DIR)/layout_registers.txt $(ECO_RUN_DIR)/patch.tcl --summary $(ECO_RUN_DIR)/cones.txt
+	DB_IN=$(RESULTS)/6_final.odb DB_OUT=$@.tmp ECO_PATCH=$(ECO_RUN_DIR)/patch.tcl \
+	ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc REPORTS_DIR=$(ECO_RUN_DIR)/reports \
+	SUMMARY_OUT=$(ECO_RUN_DIR)/eco_summary.txt HOLD_MARGIN=$(ECO_HOLD_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(ECO_SETTINGS) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/functional_eco.tcl > $(ECO_RUN_DIR)/logs/5_eco.log 2>&1 \
+		|| { tail -20 $(ECO_RUN_DIR)/logs/5_eco.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(ECO_RUN_DIR)/eco_summary.txt | grep -v '^  '
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+
+$(ECO_FINAL)/final.def: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_SYNTH)/shimmy_ilv.v $(ECO_FINAL)/synth.v
+	cp $(ECO_RUN_DIR)/objects/fakeregfile_128x64.lef $(ECO_FINAL)/fakeregfile_128x64.lef
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/final.gds
+	cp $< $@
+
+eco: $(ECO_FINAL)/final.def
+
+eco-keys:
