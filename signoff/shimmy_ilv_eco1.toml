@@ -78,3 +78,32 @@ reason = "register port reset, asserted asynchronously and released through a tw
 what = "unread_input"
 names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every writable field is one bit wide (CTRL, BIST, DROPPED clear), so the upper write data bits have no register"
+
+# The ECO's start: release 1.0's routed layout, as the block's sign-off reads it. The new
+# flip-flops are new sinks of clk's tree, and the cells of the old read-data cones that nothing
+# reads any more are removed (the list that make eco prints, from r22's synthesis names).
+[frozen]
+start = "build/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "g_rob*.u_rob.dropped_slot*", "u_csr.drop_tag*", "rebuffer7996", "rebuffer7997", "rebuffer7999", "rebuffer8000", "rebuffer8912",
+    "remap8538", "_41165_", "_41167_", "_41168_", "_41169_", "_41170_", "_41171_",
+    "_41173_", "_41174_", "_41175_", "_41176_", "_41177_", "_41178_", "_41181_",
+    "_41182_", "_41208_", "_41209_", "_41210_", "_41214_", "_41215_", "_41219_",
+    "_41221_", "_41222_", "_41223_", "_41224_", "_41225_", "_41226_", "_41243_",
+]
+reason = "a functional ECO on the routed layout of release 1.0: the DROP_TAG patch adds 37 flip-flops as new sinks of clk's tree, and removes the 33 cells of the read-data cones that the resynthesised cones replace"
+
+# Goals of the ECO on the frozen figures. The patched cones hold 211 cells as synthesized (174
+# gates and 37 flip-flops, scripts/eco_cones.py in make eco), so at most twice that may be added.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 422
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
