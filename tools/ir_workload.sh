@@ -3,7 +3,8 @@
 #
 # usage: tools/ir_workload.sh NETLIST OUT_DIR
 # Writes OUT_DIR/workload.vcd, which holds the bench's strided workload over its own measuring
-# window, and OUT_DIR/window.txt. Environment: PLATFORM_DIR, SIM_THREADS (4).
+# window, and OUT_DIR/window.txt. Environment: PLATFORM_DIR, SIM_THREADS (4), SOURCE_DIR (.), the
+# folder of the bench and design description (an ECO's patched copy).
 
 set -o pipefail
 netlist=$1
@@ -22,14 +23,15 @@ models=$PLATFORM_DIR/verilog/stdcell
 cells="$models/asap7sc7p5t_AO_RVT_TT_201020.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v
        $models/asap7sc7p5t_OA_RVT_TT_201020.v $models/asap7sc7p5t_SEQ_RVT_TT_220101.v
        $models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-bench="tb/ilv_fault_pkg.sv tb/ilv_ref_model.sv sim/fakeregfile_128x64.v"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+source_dir=${SOURCE_DIR:-.}
+bench="$source_dir/tb/ilv_fault_pkg.sv $source_dir/tb/ilv_ref_model.sv $source_dir/sim/fakeregfile_128x64.v"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$source_dir/design.json") \
     || fail "design.json lists no RTL"
 
 # Window of the workload, from the RTL. The netlist is cycle for cycle the same, so its
 # window lies at the same times.
 poppy sim --threads "$threads" --top shimmy_ilv_tb +test=workload $bench \
-    $(printf -- '-v %s ' $cells) $rtl tb/shimmy_ilv_tb.sv > "$out/rtl.log" 2>&1 \
+    $(printf -- '-v %s ' $cells) $rtl "$source_dir/tb/shimmy_ilv_tb.sv" > "$out/rtl.log" 2>&1 \
     || fail "the workload failed on the RTL (see $out/rtl.log)"
 start=$(awk '/^FIGURE window_start_ns/ {print $3}' "$out/rtl.log")
 end=$(awk '/^FIGURE window_end_ns/ {print $3}' "$out/rtl.log")
@@ -51,7 +53,7 @@ endmodule
 EOF
 tclsh scripts/cell_shims.tcl "$out/cell_shims.v" $cells > /dev/null || fail "no cell shims"
 poppy sim --threads "$threads" -nospecify +notimingchecks --top workload_dump +test=workload $bench \
-    $(printf -- '-v %s ' $cells $models/empty.v "$out/cell_shims.v") "$netlist" tb/shimmy_ilv_tb.sv \
+    $(printf -- '-v %s ' $cells $models/empty.v "$out/cell_shims.v") "$netlist" "$source_dir/tb/shimmy_ilv_tb.sv" \
     "$out/workload_dump.sv" > "$out/netlist.log" 2>&1 \
     || fail "the workload failed on the netlist (see $out/netlist.log)"
 grep -q "BENCH FAIL" "$out/netlist.log" && fail "the bench failed on the netlist (see $out/netlist.log)"

@@ -164,18 +164,21 @@ gds: $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.def
 # Static drop at the bumps, from the workload's activity on the final netlist. The VCD file covers
 # the bench's measuring window. Every net is analysed at each row offset of the stacked slices,
 # and a drop above the limit, a net without a bump or a run that fails fails the target.
-IR_DIR := $(RUN_DIR)/ir
+IR_DIR ?= $(RUN_DIR)/ir
+# The ECO's drop reads the ECO run's results (make eco-ir)
+IR_RESULTS ?= $(RESULTS)
+IR_SOURCE_DIR ?= .
 # RAM_MW=liberty: each SRAM at its Liberty power, as sign-off counts it
 BUMP_DIR = $(IR_DIR)/sram_$(RAM_MW)
 RAM_MW ?= 1.5
 
-$(IR_DIR)/workload.vcd: $(RESULTS)/6_final.def tools/ir_workload.sh
-	PLATFORM_DIR=$(PLATFORM_DIR) SIM_THREADS=4 tools/ir_workload.sh $(RESULTS)/6_final.v $(IR_DIR)
+$(IR_DIR)/workload.vcd: $(IR_RESULTS)/6_final.def tools/ir_workload.sh
+	PLATFORM_DIR=$(PLATFORM_DIR) SIM_THREADS=4 SOURCE_DIR=$(IR_SOURCE_DIR) tools/ir_workload.sh $(IR_RESULTS)/6_final.v $(IR_DIR)
 
 .PHONY: ir
 ir: $(IR_DIR)/workload.vcd
 	@status=0; mkdir -p $(BUMP_DIR); \
-	DB_IN=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) BUMP_DIR=$(BUMP_DIR) RAM_MW=$(RAM_MW) \
+	DB_IN=$(IR_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) BUMP_DIR=$(BUMP_DIR) RAM_MW=$(RAM_MW) \
 	ACTIVITY_FILE=$< ACTIVITY_SCOPE=workload_dump/tb/dut \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/bumps.tcl > $(BUMP_DIR)/bumps.log 2>&1 \
 		|| status=1; \
