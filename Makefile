@@ -12,7 +12,7 @@ include tools/tools.mk
 include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help bench testbench mutants coverage early ci signoff release
+.PHONY: help bench testbench mutants coverage early ci signoff release eco-bench eco-views eco-checks eco-ir
 
 help:
 	@echo "make bench      testbench on the RTL (lock, design, bench)"
@@ -21,7 +21,9 @@ help:
 	@echo "make place      synthesis, floorplan, scan and placement"
 	@echo "make early      sign-off's early checks on the placed DEF"
 	@echo "make ci         what CI runs on every landing"
-	@echo "make signoff    the whole flow to GDS, the views, a full sign-off run, own checks and the drop"
+	@echo "make eco        the functional ECO (eco/*.patch) on the routed layout, to GDS"
+	@echo "make eco-bench  testbench on the ECO's patched copy (lock, design, bench)"
+	@echo "make signoff    the block and then its ECO: flow to GDS, views, a full sign-off run, own checks and the drop"
 
 # Testbench and its quality
 bench:
@@ -42,7 +44,7 @@ early: $(RESULTS)/3_place.def
 		--early $(RESULTS)/3_place.def --out $(OUT)/early
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := testbench place early check-floorplan check-pin-order check-equivalence check-cases-ci
+CI_STEPS := testbench eco-bench place early check-floorplan check-pin-order check-equivalence check-cases-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -54,12 +56,47 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole flow to GDS and the hand-off views, then sign-off and the project's own checks
+# ECO 1 on the block's routed layout: its patched copy, views, own checks and drop, with the
+# same targets as the block's and the ECO's files
+ECO_CONFIG := signoff/shimmy_ilv_eco1.toml
+ECO_VIEWS := build/eco/views
+ECO_CHECK_SETTINGS = CHECKS=build/eco/checks SOURCE_DIR=$(ECO_SRC) SYNTH_STAGES=$(ECO_SYNTH)/stages \
+	PLACED_DEF=build/eco/final/final.def EQUIVALENCE_NETLIST=build/eco/final/final.def \
+	FINAL_DEF=build/eco/final/final.def VIEWS_DIR=$(ECO_VIEWS) STACK_GDS=build/eco/final/final.gds \
+	FINAL_SPEF=$(ECO_VIEWS)/$(notdir $(FINAL_SPEF))
+
+eco-bench: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/eco_bench
+
+eco-views: eco
+	$(MAKE) --no-print-directory views RUN=$(ECO_RUN) VIEWS_DIR=$(ECO_VIEWS)
+
+eco-checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
+
+eco-ir: eco
+	$(MAKE) --no-print-directory ir IR_RESULTS=$(ECO_RESULTS) IR_DIR=$(ECO_RUN_DIR)/ir IR_SOURCE_DIR=$(ECO_SRC)
+
+# Whole flow to GDS and the hand-off views, then sign-off and the project's own checks: the
+# block's configuration first, then the ECO's on the block's routed layout. Every step runs, and
+# the target fails if any failed.
+SIGNOFF_STEPS = "$(MAKE) --no-print-directory gds views" \
+	"$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(OUT)/shimmy_ilv" \
+	"$(MAKE) --no-print-directory checks" \
+	"$(MAKE) --no-print-directory ir" \
+	"$(MAKE) --no-print-directory ir RAM_MW=liberty" \
+	"$(MAKE) --no-print-directory eco eco-views" \
+	"$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out $(OUT)/shimmy_ilv_eco1" \
+	"$(MAKE) --no-print-directory eco-checks" \
+	"$(MAKE) --no-print-directory eco-ir" \
+	"$(MAKE) --no-print-directory eco-ir RAM_MW=liberty"
+
 signoff:
-	$(MAKE) --no-print-directory gds views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(OUT)/shimmy_ilv
-	$(MAKE) --no-print-directory checks ir
-	$(MAKE) --no-print-directory ir RAM_MW=liberty
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if ! eval "$$step"; then failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; echo "make signoff: $$failed steps failed"; test $$failed -eq 0
 
 release:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_eco1

@@ -6,6 +6,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 CHECK_THREADS ?= 4
+# Sources of the design checked: an ECO's checks read its patched copy
+SOURCE_DIR ?= .
+SOURCE_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_DIR)/design.json)
 
 CHECKS := build/checks
 FLOW_RUN_DIR := build/flow/$(RUN)
@@ -14,6 +17,8 @@ SYNTH_STAGES ?= $(FLOW_RUN_DIR)/synth/stages
 FINAL_DEF ?= build/final/final.def
 FINAL_SPEF ?= build/views/shimmy_ilv_slow.spef
 FINAL_NETLIST := $(CHECKS)/final/final.v
+# The block's equivalence runs on the placed layout, an ECO's on its final layout
+EQUIVALENCE_NETLIST ?= $(PLACED_DEF)
 
 EQUIVALENCE := tools/eq_check.sh
 EQ_BUDGET_S ?= 900
@@ -35,7 +40,7 @@ checks: check-floorplan check-pin-order check-equivalence check-reset-x check-cl
 # Floorplan and scan targets, on the placed layout
 check-floorplan:
 	@mkdir -p $(CHECKS)
-	CHECK_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk TOP_RTL=rtl/shimmy_ilv.v \
+	CHECK_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk TOP_RTL=$(SOURCE_DIR)/rtl/shimmy_ilv.v \
 	$(OPENROAD_CHECK) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; \
 	status=$$?; grep -v '^\[INFO\|^Notice' $(CHECKS)/floorplan.log; exit $$status
 
@@ -58,7 +63,7 @@ pin-order:
 # Equivalence of the placed netlist with the RTL
 check-equivalence:
 	EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) \
-	$(EQUIVALENCE) $(PLACED_DEF) $(SYNTH_STAGES) $(CHECKS)/equivalence
+	RTL_FILES="$(SOURCE_FILES)" $(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_STAGES) $(CHECKS)/equivalence
 
 # Final netlist, written from the final layout
 $(FINAL_NETLIST): $(FINAL_DEF) scripts/write_netlist.tcl
@@ -71,9 +76,9 @@ KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(addprefix $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 CELL_SHIMS := $(CHECKS)/sim/cell_shims.v
-SIM_COMMON := tb/ilv_fault_pkg.sv sim/fakeregfile_128x64.v
+SIM_COMMON := $(SOURCE_DIR)/tb/ilv_fault_pkg.sv $(SOURCE_DIR)/sim/fakeregfile_128x64.v
 SIM_CELLS = $(addprefix -v ,$(CELL_MODELS) $(KIT_MODELS)/empty.v $(CELL_SHIMS))
-SIM_RTL = $(SIM_COMMON) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+SIM_RTL = $(SIM_COMMON) $(SOURCE_FILES) \
 	$(addprefix -v ,$(CELL_MODELS))
 
 $(CELL_SHIMS): scripts/cell_shims.tcl
@@ -98,7 +103,7 @@ POWER_DIR := $(CHECKS)/clamp_power
 # The netlist with supply ports is the hand-off view of that name (make views)
 POWER_NETLIST := $(VIEWS_DIR)/shimmy_ilv_pg.v
 POWER_CELLS := $(POWER_DIR)/power_cells.v
-SIM_POWER = tb/ilv_fault_pkg.sv -v $(POWER_CELLS)
+SIM_POWER = $(SOURCE_DIR)/tb/ilv_fault_pkg.sv -v $(POWER_CELLS)
 
 $(POWER_CELLS): scripts/power_cell_models.tcl sim/fakeregfile_128x64.v
 	@mkdir -p $(dir $@)
@@ -127,7 +132,7 @@ check-upf: $(NETLIST_UPF)
 # Region idle around every change of the clamp register, the condition of its multicycle path
 check-clamp-multicycle:
 	SIM_THREADS=2 $(SIMULATE) $(CHECKS)/clamp_multicycle/rtl.log clamp_multicycle --top check_clamp_multicycle_tb \
-		$(SIM_RTL) tb/ilv_ref_model.sv tests/cases/check_clamp_multicycle_tb.sv
+		$(SIM_RTL) $(SOURCE_DIR)/tb/ilv_ref_model.sv tests/cases/check_clamp_multicycle_tb.sv
 
 # The same on the final netlist, whose flat names are found by the probe script
 check-clamp-multicycle-netlist: $(CELL_SHIMS) $(FINAL_NETLIST)
@@ -135,7 +140,7 @@ check-clamp-multicycle-netlist: $(CELL_SHIMS) $(FINAL_NETLIST)
 	tclsh scripts/clamp_multicycle_probes.tcl $(FINAL_NETLIST) $(CHECKS)/clamp_multicycle/clamp_multicycle_probes.svh
 	SIM_THREADS=2 $(SIMULATE) $(CHECKS)/clamp_multicycle/netlist.log clamp_multicycle --top check_clamp_multicycle_tb \
 		-initreg random:1 +define+NETLIST +incdir+$(CHECKS)/clamp_multicycle $(SIM_COMMON) $(SIM_CELLS) $(FINAL_NETLIST) \
-		tb/ilv_ref_model.sv tests/cases/check_clamp_multicycle_tb.sv
+		$(SOURCE_DIR)/tb/ilv_ref_model.sv tests/cases/check_clamp_multicycle_tb.sv
 
 # Scan shift through every chain of the final netlist, with lengths traced in the layout
 check-scan-shift: $(CELL_SHIMS) $(FINAL_NETLIST)
