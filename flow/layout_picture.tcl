@@ -1,5 +1,6 @@
 # Picture of a layout from its DEF with its region, without supply nets, and signal nets only if
-# IMAGE_NETS is 1
+# IMAGE_NETS is 1. IMAGE_HIGHLIGHT names instance patterns (such as an ECO's cells) drawn
+# highlighted.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,6 +19,12 @@ set drawing [list \
     "gui::set_display_controls {Instances/Physical/*} visible false" \
     "gui::set_display_controls {Misc/Scale bar} visible true" \
     "gui::set_display_controls {Misc/Regions} visible true" \
-    "gui::set_display_controls {Misc/Detailed view} visible true" \
-    "save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_OUT)"]
+    "gui::set_display_controls {Misc/Detailed view} visible true"]
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+    foreach pattern $::env(IMAGE_HIGHLIGHT) {
+        lappend drawing "select -type Inst -name {$pattern} -highlight 3"
+    }
+}
+lappend drawing \
+    "save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_OUT)"
 gui::show [join $drawing "; "] false
