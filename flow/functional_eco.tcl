@@ -125,7 +125,8 @@ foreach entry $eco_registers {
         error "added register $name is a $master, which has no scan twin here"
     }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
-    set inst [odb::dbInst_create $block $scan_master $name]
+    # the database keeps a flattened name's brackets escaped, as the start's registers have them
+    set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
     set qn [odb::dbNet_create $block "eco1_q[string map {[ _ ] _ . _ $ _} $name]"]
     [$inst findITerm QN] connect $qn
     dict set leaf_nets $qn_net $qn
