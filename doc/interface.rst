@@ -423,6 +423,14 @@ them and to read-only registers are ignored, and bits not listed read 0.
      - ID
      - RO
      - 0x5349_4C56
+   * - 0x06
+     - DROP_TAG
+     - RO
+     - New in release 1.1. [8:0] TAG, the tag {lane, slot} of the first
+       return dropped since DROPPED was last cleared or the core reset.
+       [15] VALID, 1 exactly while DROPPED is not 0, in every cycle and
+       also while DROPPED is saturated. TAG reads 0 while VALID is 0. Later
+       drops leave TAG unchanged until the next clear.
 
 A clean BIST run in four-bank mode reads BIST_PASS = 0xF0F, and in eight-bank
 mode 0xFFF. BIST_DONE is set when a run ends and stays set until the next
@@ -493,6 +501,18 @@ Where requests meet
        normally.
    * - A clearing write to DROPPED in a cycle with drops
      - The drops of that cycle are counted after the clear.
+   * - Several lanes drop returns in one cycle (DROP_TAG, release 1.1)
+     - Where these are the first drops since the last clear, DROP_TAG keeps
+       the tag of the lowest of those lanes. Returns taken at one edge for
+       different lanes, with no other return waiting for those lanes, drop
+       in one cycle. Two returns for one lane at one edge drop in
+       consecutive cycles in the order of the lane's arbiter, and either
+       can be the first.
+   * - A clearing write to DROPPED in a cycle with drops (DROP_TAG, release
+       1.1)
+     - DROP_TAG takes the tag of the lowest lane that drops in that cycle,
+       and VALID stays 1, as DROPPED counts those drops. A write in a cycle
+       without drops clears VALID and TAG.
 
 Resets
 ======
@@ -530,6 +550,11 @@ Each reset alone
    * - Both
      - As for each alone.
      - As for each alone.
+
+DROP_TAG (release 1.1) is a core register. A core reset clears it with
+DROPPED, and an access started in the first ``reg_clk`` cycle after ``rst_n``
+rises reads 0. A register port reset alone leaves it unchanged, and the first
+access after it reads the tag held before the reset.
 
 First cycle after a reset
 -------------------------
