@@ -6,7 +6,9 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-11 come from that
 review, and R2-1 to R2-5 from a second review of the fixed plan. Rows B-1 to
 B-17 are faults that the runs found while the design was built, and T-1 to
-T-5 gaps in the tests that were closed for the release. Each row gives
+T-5 gaps in the tests that were closed for the release. T-6 to T-9 are the
+hazards that the testbench met in ECO 1, the DROP_TAG register of release
+1.1. Each row gives
 the failing case, the fix now in the design or the reason for none, and the
 run or check that covers it with its result.
 
@@ -431,3 +433,68 @@ Liberty power.
        windows, which is exact for every rule that reaches 1 um or less.
      - ``make check-stack`` on r22, which passes, and fails on both bad
        strap cases.
+   * - T-6
+     - A register read samples DROPPED or DROP_TAG in the core cycle in
+       which the access executes, somewhere between ``reg_req`` rising and
+       ``reg_ack``, and a return is dropped a few cycles after its
+       handshake. Where the model counts at the handshake, a read during
+       drops, or a DROPPED read and a later DROP_TAG read, can see
+       different states.
+     - minor
+     - The bench compares exact values only once the channels have been
+       quiet for 30 cycles, and during drops only where nothing may change
+       (saturated). After a clear during drops, DROPPED must lie between the
+       drops after the acknowledge and after the request, and TAG must be
+       one of the 65 tags dropped within 32 places, in handshake order, of
+       the first one counted. The model checks its own VALID against
+       DROPPED in every cycle, and each clear goes through it.
+     - Bench runs unsolicited and dropped_saturation on the ECO's patched
+       sources (eco_bench). After a clear during 2,400 drops DROPPED reads
+       2,340 and DROP_TAG 0x807F. With only the testbench patch on the 1.0
+       RTL, which has no DROP_TAG, both runs fail (DROP_TAG reads 0 with
+       DROPPED 1 at the first drop of unsolicited, and with DROPPED 65,000
+       in dropped_saturation).
+   * - T-7
+     - Seen at the ports, a drop in the cycle in which a DROPPED clear takes
+       effect looks the same as one after it. Single drops stepped one
+       cycle at a time from ``reg_req`` can step over that cycle, because
+       the clear's cycle varies by one either way with the phase of
+       ``reg_clk`` against ``clk``. A probe of the RTL saw the distance
+       between drop and clear change by 0 or 2 cycles from one step to the
+       next.
+     - serious
+     - Channel 2 returns a train of six unowed tags in consecutive cycles,
+       for lanes 1, 2 and 3 in turn, started at each of 16 offsets from
+       ``reg_req``. Where the clear keeps part of the train, the first drop
+       kept came in the clear's own cycle, and DROP_TAG must hold its tag,
+       not the one from before the clear.
+     - Bench run unsolicited (eco_bench), with 5 of the 16 offsets keeping
+       part of the train and 11 all of it. With the clear left out of the
+       tag's capture (case ``bad_drop_tag_clear_cycle.patch``) it fails at
+       offset 0, where DROP_TAG reads tag 0x089 from before the clear and
+       0x160 is expected, and dropped_saturation fails after its clear
+       during drops.
+   * - T-8
+     - The model sees drops at the channel handshake. Two returns for one
+       lane at one edge drop in consecutive cycles in the order of the
+       lane's arbiter, so the model cannot tell which came first, and the
+       stale returns on every slot put two returns of each lane at their
+       first edge.
+     - minor
+     - The model accepts either tag of the lowest lane at the first edge.
+       A directed case drops lanes 3, 2 and 1 at one edge on channels 0, 1
+       and 3, one return each, so that the lowest lane comes on the highest
+       channel, then drops lanes 0 and 1 and writes DROP_TAG.
+     - Bench run unsolicited (eco_bench), DROP_TAG 0x8089 (lane 1, slot 9)
+       before and after the later drops and the write
+   * - T-9
+     - A core reset in traffic leaves DROPPED at 0, and a TAG from before
+       the reset would still be visible if only a later drop or clear
+       replaced it. A register port reset must leave it as it was.
+     - minor
+     - None needed in the RTL, since TAG reads 0 while VALID is 0. The bench
+       reads DROP_TAG in the first ``reg_clk`` cycle after each reset alone,
+       in traffic.
+     - Bench run unsolicited (eco_bench): 0x0000_0000 after the core reset
+       with more than 100 loads outstanding, and 0x814D before and after
+       the register port reset.
