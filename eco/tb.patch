@@ -104,7 +104,7 @@ index e366178..0184196 100644
        end
        lane_loads[lane][index].returned = 1'b1;
 diff --git a/tb/shimmy_ilv_tb.sv b/tb/shimmy_ilv_tb.sv
-index 2fbd690..beb2ab3 100644
+index 2fbd690..8d37b1b 100644
 --- a/tb/shimmy_ilv_tb.sv
 +++ b/tb/shimmy_ilv_tb.sv
 @@ -10,6 +10,8 @@ module shimmy_ilv_tb;
@@ -156,7 +156,7 @@ index 2fbd690..beb2ab3 100644
      check_dropped("DROPPED after a write");
  
      // Register map
-@@ -1106,6 +1123,125 @@ module shimmy_ilv_tb;
+@@ -1106,6 +1123,138 @@ module shimmy_ilv_tb;
      add_random_traffic(40, 20, 0, 0);
      wait_drained(2000);
      check_dropped("after stale returns on every lane");
@@ -229,6 +229,19 @@ index 2fbd690..beb2ab3 100644
 +    check_dropped("lanes 0 and 1 dropping after the first");
 +    reg_access(1'b1, REG_DROP_TAG, 32'hffff_ffff, unused);
 +    check_dropped("DROP_TAG after a write to it");
++
++    // One drop per lane after a clear, with every slot bit at 0 and at 1
++    for (int lane = 0; lane < LANES; lane++)
++      for (int pattern = 0; pattern < 2; pattern++) begin
++        reg_access(1'b1, REG_DROPPED, 32'd1, unused);
++        model.clear_dropped();
++        channel_inject[lane].push_back('{due: 0, tag: {2'(lane), pattern == 0 ? 7'h55 : 7'h2a},
++                                         data: 64'h0bad_0bad_0bad_0bad});
++        wait_cycles(30);
++        check_register(REG_DROPPED, 32'd1, "one drop after a clear");
++        check_drop_tag($sformatf("lane %0d alone", lane), value);
++        $display("DROP_TAG reads %08h after one drop on lane %0d", value, lane);
++      end
 +  endtask
 +
 +  // At each offset from the start of a clearing write, channel 2 returns a train
@@ -282,7 +295,7 @@ index 2fbd690..beb2ab3 100644
    endtask
  
    // Unowed returns spread over every channel and lane, none of them owed
-@@ -1121,6 +1257,7 @@ module shimmy_ilv_tb;
+@@ -1121,6 +1270,7 @@ module shimmy_ilv_tb;
      longint total_at_request;
      longint total_at_ack;
      longint start;
@@ -290,7 +303,7 @@ index 2fbd690..beb2ab3 100644
  
      max_cycles = 40000;
      set_lanes(0, 100);
-@@ -1133,6 +1270,7 @@ module shimmy_ilv_tb;
+@@ -1133,6 +1283,7 @@ module shimmy_ilv_tb;
      wait_drained(20000);
      $display("%.2f returns dropped per cycle", real'(model.dropped_total) / real'(cycle - start));
      check_dropped("65,000 dropped returns");
@@ -298,7 +311,7 @@ index 2fbd690..beb2ab3 100644
  
      // Across the limit with several drops in a cycle, then well beyond it
      add_unowed_returns(1500);
-@@ -1140,13 +1278,17 @@ module shimmy_ilv_tb;
+@@ -1140,13 +1291,17 @@ module shimmy_ilv_tb;
      if (model.dropped != 65535)
        fail($sformatf("bench counted %0d dropped returns, expected to saturate at 65535", model.dropped));
      check_dropped("66,500 dropped returns");
@@ -316,7 +329,7 @@ index 2fbd690..beb2ab3 100644
  
      // A clearing write while returns are dropped: the count restarts from the
      // cycle in which the write takes effect, somewhere between the request
-@@ -1171,11 +1313,13 @@ module shimmy_ilv_tb;
+@@ -1171,11 +1326,13 @@ module shimmy_ilv_tb;
      if (value < 32'(model.dropped_total - total_at_ack) || value > 32'(model.dropped_total - total_at_request))
        fail($sformatf("DROPPED reads %0d after a clear in traffic, expected %0d to %0d",
                       value, model.dropped_total - total_at_ack, model.dropped_total - total_at_request));
