@@ -210,7 +210,6 @@ VIEW_RAM_LEF := $(RUN_DIR)/objects/fakeregfile_128x64.lef
 VIEW_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) DB_IN=$(VIEW_DB)
 PYTHON_EXE ?= python3
 MODES := func half shift
-SPEF_CORNERS := slow typical fast
 LIBERTY_CORNERS := slow fast
 corner_process = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
@@ -219,19 +218,22 @@ $(VIEW_WORK)/source.key: $(VIEW_DB) $(VIEW_RAM_LEF) flow-keys
 	@test -s $(VIEW_GDS_IN) || { echo "FAIL views: $(VIEW_GDS_IN) is missing or empty"; exit 1; }
 	$(call write_key,$(VIEW_DB) $(VIEW_RAM_LEF) $(VIEW_GDS_IN),$(VIEW_DB))
 
-# The kit has one set of extraction rules, which every corner uses
-$(VIEWS_DIR)/shimmy_ilv_%.spef: $(VIEW_WORK)/source.key flow/view_spef.tcl
+# One extraction for every corner, since the kit has a single set of extraction rules. Both
+# Liberty views and the mode constraints are built from it.
+VIEW_SPEF := $(VIEWS_DIR)/shimmy_ilv.spef
+
+$(VIEW_SPEF): $(VIEW_WORK)/source.key flow/view_spef.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_SESSION) EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_OUT=$@ \
-	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/view_spef.tcl > $(VIEW_WORK)/logs/spef_$*.log 2>&1
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/view_spef.tcl > $(VIEW_WORK)/logs/spef.log 2>&1
 
-$(VIEWS_DIR)/shimmy_ilv_%.lib: $(VIEWS_DIR)/shimmy_ilv_%.spef flow/view_liberty.tcl flow/view_libraries.tcl \
+$(VIEWS_DIR)/shimmy_ilv_%.lib: $(VIEW_SPEF) flow/view_liberty.tcl flow/view_libraries.tcl \
 		$(CONSTRAINT_FILES)
 	$(VIEW_SESSION) VIEW_CORNER=$* VIEW_PROCESS=$(call corner_process,$*) SPEF_IN=$< \
 	VIEW_SDC=$(PROJECT_DIR)/constraints/views.sdc LIBERTY_OUT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/view_liberty.tcl > $(VIEW_WORK)/logs/liberty_$*.log 2>&1
 
-$(VIEWS_DIR)/shimmy_ilv_%.sdc: $(VIEWS_DIR)/shimmy_ilv_slow.spef flow/view_sdc.tcl flow/view_libraries.tcl \
+$(VIEWS_DIR)/shimmy_ilv_%.sdc: $(VIEW_SPEF) flow/view_sdc.tcl flow/view_libraries.tcl \
 		$(CONSTRAINT_FILES)
 	$(VIEW_SESSION) SPEF_IN=$< MODE_SDC=$(PROJECT_DIR)/constraints/$*.sdc SDC_OUT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/view_sdc.tcl > $(VIEW_WORK)/logs/sdc_$*.log 2>&1
@@ -263,7 +265,7 @@ VIEW_LIST := shimmy_ilv.gds:layout:flow/view_gds.py \
 	shimmy_ilv.v:netlist:flow/view_netlist.tcl \
 	shimmy_ilv_pg.v:netlist:flow/view_netlist.tcl \
 	shimmy_ilv.upf:netlist:scripts/netlist_upf.tcl \
-	$(foreach corner,$(SPEF_CORNERS),shimmy_ilv_$(corner).spef:$(call corner_process,$(corner)):flow/view_spef.tcl) \
+	shimmy_ilv.spef:SS,TT,FF:flow/view_spef.tcl \
 	$(foreach mode,$(MODES),shimmy_ilv_$(mode).sdc:$(mode):flow/view_sdc.tcl)
 
 $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(foreach entry,$(VIEW_LIST),$(firstword $(subst :, ,$(entry))))) \
