@@ -7,7 +7,7 @@ set mode $::env(VIEW_MODE)
 read_view_libraries SS
 read_verilog $views/shimmy_ilv.v
 link_design shimmy_ilv
-read_spef $views/shimmy_ilv_slow.spef
+read_spef $views/shimmy_ilv.spef
 sta::redirect_string_begin
 read_sdc $views/shimmy_ilv_$mode.sdc
 set messages [sta::redirect_string_end]

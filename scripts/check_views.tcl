@@ -99,22 +99,21 @@ if {$ports != $signal_pins} {
   fail "the netlist has $ports ports and the LEF $signal_pins signal pins"
 }
 
-# Parasitics, each timed in the functional mode. A SPEF of another layout leaves most drivers
-# without parasitics, so more than 1% unannotated fails.
+# Parasitics, timed in the functional mode. There is one SPEF for every corner, since the kit
+# has one set of extraction rules. A SPEF of another layout leaves most drivers without
+# parasitics, so more than 1% unannotated fails.
 read_sdc $views/shimmy_ilv_func.sdc
-foreach corner {slow typical fast} {
-  read_spef $views/shimmy_ilv_$corner.spef
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "no annotation report for shimmy_ilv_$corner.spef"
-    continue
-  }
+read_spef $views/shimmy_ilv.spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "no annotation report for shimmy_ilv.spef"
+} else {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts "spef $corner: $unannotated unannotated drivers, functional setup slack [format %.1f $setup] ps on SS cells"
+  puts "spef: $unannotated unannotated drivers, functional setup slack [format %.1f $setup] ps on SS cells"
   if {$unannotated > 0.01 * $cells} {
-    fail "shimmy_ilv_$corner.spef leaves $unannotated drivers without parasitics"
+    fail "shimmy_ilv.spef leaves $unannotated drivers without parasitics"
   }
 }
 

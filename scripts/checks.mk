@@ -12,7 +12,7 @@ FLOW_RUN_DIR := build/flow/$(RUN)
 PLACED_DEF ?= $(FLOW_RUN_DIR)/results/3_place.def
 SYNTH_STAGES ?= $(FLOW_RUN_DIR)/synth/stages
 FINAL_DEF ?= build/final/final.def
-FINAL_SPEF ?= build/views/shimmy_ilv_slow.spef
+FINAL_SPEF ?= build/views/shimmy_ilv.spef
 FINAL_NETLIST := $(CHECKS)/final/final.v
 
 EQUIVALENCE := tools/eq_check.sh
@@ -368,7 +368,7 @@ check-cases-views: $(VIEWS_DIR)/MANIFEST.txt
 	sed -f tests/cases/bad_views_lef_switched_pin.sed $(VIEWS_DIR)/shimmy_ilv.lef > $(VIEW_CHECKS)/cases/lef/shimmy_ilv.lef
 	$(call expect_failure,VIEWS_DIR=$(VIEW_CHECKS)/cases/lef RAM_LEF=$(VIEW_RAM_LEF) $(OPENROAD_CHECK) \
 		scripts/check_views.tcl,$(VIEW_CHECKS)/cases/lef.log,bad_views_lef_switched_pin,VDD_SW)
-	ln -sf $(abspath $(VIEWS_DIR))/shimmy_ilv.v $(abspath $(VIEWS_DIR))/shimmy_ilv_slow.spef $(VIEW_CHECKS)/cases/mode/
+	ln -sf $(abspath $(VIEWS_DIR))/shimmy_ilv.v $(abspath $(VIEWS_DIR))/shimmy_ilv.spef $(VIEW_CHECKS)/cases/mode/
 	sed -f tests/cases/bad_views_sdc_port.sed $(VIEWS_DIR)/shimmy_ilv_func.sdc > $(VIEW_CHECKS)/cases/mode/shimmy_ilv_func.sdc
 	$(call expect_failure,VIEWS_DIR=$(VIEW_CHECKS)/cases/mode VIEW_MODE=func $(STA_CHECK) scripts/check_view_mode.tcl,$(VIEW_CHECKS)/cases/mode.log,bad_views_sdc_port,warnings)
 	$(call expect_failure,klayout -b -r scripts/check_view_gds.py -rd gds=$(VIEW_GDS_IN) -rd top=shimmy_ilv \

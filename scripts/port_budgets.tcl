@@ -7,7 +7,7 @@ set views $::env(VIEWS_DIR)
 read_view_libraries SS
 read_verilog $views/shimmy_ilv.v
 link_design shimmy_ilv
-read_spef $views/shimmy_ilv_slow.spef
+read_spef $views/shimmy_ilv.spef
 read_sdc $views/shimmy_ilv_func.sdc
 
 proc worst {direction pattern delay} {

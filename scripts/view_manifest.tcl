@@ -61,8 +61,9 @@ the outline, the pins on their metal as drawn and pin shapes with labels, and th
 obstructions on each metal's blockage purpose (datatype 4). The real memory's layout must
 replace them before the GDS is released."
 puts $output ""
-puts $output "The kit has one set of extraction rules, so the SS, TT and FF parasitics are extracted
-with the same rules and are the same."
+puts $output "The parasitics are one extraction (shimmy_ilv.spef) that serves SS, TT and FF alike,
+because the kit has a single set of extraction rules. The corners differ in their cells only,
+and both Liberty models were built from this SPEF."
 puts $output ""
 puts $output "The Liberty models (functional mode, SS and FF) and the mode constraints leave out the
 driving cells at the ports, whose place the parent's own drivers take. The models leave out
