@@ -6,7 +6,7 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-11 come from that
 review, and R2-1 to R2-5 from a second review of the fixed plan. Rows B-1 to
 B-17 are faults that the runs found while the design was built, and T-1 to
-T-5 gaps in the tests that were closed for the release. T-6 to T-9 are the
+T-5 gaps in the tests that were closed for the release. T-6 to T-10 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1. Each row gives
 the failing case, the fix now in the design or the reason for none, and the
@@ -468,8 +468,8 @@ Liberty power.
        ``reg_req``. Where the clear keeps part of the train, the first drop
        kept came in the clear's own cycle, and DROP_TAG must hold its tag,
        not the one from before the clear.
-     - Bench run unsolicited (eco_bench), with 5 of the 16 offsets keeping
-       part of the train and 11 all of it. With the clear left out of the
+     - Bench run unsolicited (eco_bench), with 4 of the 16 offsets keeping
+       part of the train and 12 all of it. With the clear left out of the
        tag's capture (case ``bad_drop_tag_clear_cycle.patch``) it fails at
        offset 0, where DROP_TAG reads tag 0x089 from before the clear and
        0x160 is expected, and dropped_saturation fails after its clear
@@ -498,3 +498,13 @@ Liberty power.
      - Bench run unsolicited (eco_bench): 0x0000_0000 after the core reset
        with more than 100 loads outstanding, and 0x814D before and after
        the register port reset.
+   * - T-10
+     - Every DROP_TAG read of the first bench had bit 1 of lane 2's slot at
+       0, so a second draw of mutants (seed 2) left lane 2's captured slot
+       bit 1 stuck at 0 alive.
+     - minor
+     - Each lane drops one return alone after a clear, with slot 0x55 and
+       then 0x2A, so every tag bit of every lane is read back at 0 and at 1.
+     - Bench run unsolicited (eco_bench). The same draw (eco_mutants_seed2)
+       now catches it. The default draw (eco_mutants) catches 30 of 30 and
+       20 of 20 control mutants, none of them in the new logic.
