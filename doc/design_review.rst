@@ -471,7 +471,7 @@ Liberty power.
      - Bench run unsolicited (eco_bench), with 4 of the 16 offsets keeping
        part of the train and 12 all of it. With the clear left out of the
        tag's capture (case ``bad_drop_tag_clear_cycle.patch``) it fails at
-       offset 0, where DROP_TAG reads tag 0x089 from before the clear and
+       offset 0, where DROP_TAG reads tag 0x1AA from before the clear and
        0x160 is expected, and dropped_saturation fails after its clear
        during drops.
    * - T-8
