@@ -396,3 +396,18 @@ port-budgets: $(VIEWS_DIR)/MANIFEST.txt
 	@VIEWS_DIR=$(VIEWS_DIR) $(STA_CHECK) scripts/port_budgets.tcl > $(CHECKS)/port_budgets.log 2>&1; \
 	status=$$?; grep -v '^Warning' $(CHECKS)/port_budgets.log | grep -E '^(port group|[a-z_]+\*?,|PASS|FAIL)' \
 		|| { echo "FAIL port budgets: no result (see $(CHECKS)/port_budgets.log)"; status=1; }; exit $$status
+
+# The ECO's bench on a bad patch: DROP_TAG without the clear in its capture, applied after the
+# ECO's patches to a copy of its own, must fail the bench
+ECO_CASE_DIR := build/eco/cases
+ECO_CASE_BENCH = signoff run $(ECO_CASE_DIR)/shimmy_ilv_eco1.toml -j $(CHECK_THREADS) --only design$(comma)bench \
+	--out $(ECO_CASE_DIR)/bench
+comma := ,
+check-cases: check-cases-eco
+
+.PHONY: check-cases-eco
+check-cases-eco:
+	@mkdir -p $(ECO_CASE_DIR)
+	python3 scripts/eco_source.py --out $(ECO_CASE_DIR)/src $(ECO_PATCHES) tests/cases/bad_drop_tag_clear_cycle.patch
+	sed 's|^design = .*|design = "$(ECO_CASE_DIR)/src/design.json"|' signoff/shimmy_ilv_eco1.toml > $(ECO_CASE_DIR)/shimmy_ilv_eco1.toml
+	$(call expect_failure,$(ECO_CASE_BENCH),$(ECO_CASE_DIR)/bench.log,bad_drop_tag_clear_cycle,bench)
