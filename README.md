@@ -46,7 +46,7 @@ from the project's own checks and `make ir` on r22. runs/ holds the record of ea
 | placed cells | about 48,000 | 50,184 standard cells and 12 SRAMs (41,512 synthesized) |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, bump straps on M9 |
 | SLVT share | at most 28% | 0% |
-| static IR drop at the workload's power | at most 2.4% on each rail | sign-off: VDD 1.44%, VDD_SW 0.65%, VSS 1.39%; own check at 1.5 mW per SRAM, worst of five row offsets: 0.97%, 1.40%, 1.03% |
+| static IR drop at 1.25 times the strided workload's power, 1.5 mW per SRAM | at most 3% on each rail (2.4% at the workload's power) | sign-off: VDD 1.44%, VDD_SW 0.65%, VSS 1.39%; own check at 1.5 mW per SRAM, worst of five row offsets: 0.97%, 1.40%, 1.03% |
 | clamp simulation, region outputs unknown | no always-on output unknown | pass, also power-aware on the netlist with supplies |
 | scan | full scan | 16 chains of 42 to 698 flops, all shift clean |
 | MBIST | all twelve SRAMs | bench run bist_fault passes on RTL and both netlists |
@@ -54,6 +54,14 @@ from the project's own checks and `make ir` on r22. runs/ holds the record of ea
 | DRC, LVS, router | no error beyond a stock block's | 0 violations, LVS pass, 0 router violations |
 | testbench | coverage and mutants | 100% lines, 100% branches, all mutants and control mutants caught |
 | power, workload at 909 ps | | 45.7 mW, 20.8 mW of it in the SRAMs' Liberty power (estimate, typical view) |
+
+The drop bar is the specification's 3% at 1.25 times the strided workload's power, taking
+1.5 mW per SRAM. Because the drop scales with power, that is the same bar as 2.4% at the
+workload's power, which is the figure that sign-off and `make ir` measure against.
+
+Sign-off's DRC deck runs on a sample of 44 of the die's 216 windows of 10 um (about a fifth of
+the die) per draw. On release 1.0, s10 and s12 each drew one sample, and both drew the same
+default one (their marker lists are identical).
 
 Paths that touch the register files rest on their typical-only timing view with a 10% derate,
 and their power on the kit's stand-in Liberty figures: both are estimates.
