@@ -604,7 +604,7 @@ layout.
        each corner in a session of its own. They hold no driving cells and
        leave out the exceptions that name ``-through`` or ``-to`` points.
        Arcs through the register files rest on their typical-only model.
-     - ``flow/view_liberty.tcl``, with the SPEF of that corner
+     - ``flow/view_liberty.tcl``, with ``shimmy_ilv.spef``
    * - ``shimmy_ilv.v``
      - Netlist without supplies. Fill, tap and decap cells are left out.
      - ``flow/view_netlist.tcl``
@@ -618,9 +618,10 @@ layout.
        one strategy per net that enables them. There is no power switch,
        because the board switches VDD_SW.
      - ``scripts/netlist_upf.tcl``
-   * - ``shimmy_ilv_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - Parasitics for SS, TT and FF. The kit has one set of extraction
-       rules, so the three files are the same.
+   * - ``shimmy_ilv.spef``
+     - Parasitics of the routed block, one extraction for SS, TT and FF.
+       The kit has a single set of extraction rules, so the corners differ
+       in their cells only.
      - ``flow/view_spef.tcl``
    * - ``shimmy_ilv_func.sdc``, ``_half.sdc``, ``_shift.sdc``
      - Constraints of each mode as the views were timed, without driving
@@ -663,7 +664,23 @@ Known limits
   project's own reader script, has read it.
 * The Liberty models leave out the exceptions with ``-through`` or ``-to``,
   so they can be tighter than the block's own timing.
-* The SPEF of all three corners comes from one set of extraction rules.
+* The corners differ in their cells only. The kit has one set of extraction
+  rules, so one SPEF serves SS, TT and FF, and sign-off's own parasitics are
+  the same at every corner too (68.08 pF of wire at SS, TT and FF in s12).
+* The layout holds no spare cells, so a metal-only ECO is not possible on
+  release 1.0 or 1.1 and every change is placed and routed again. The next
+  full layout should carry about 40 spare groups, placed before the clock
+  tree and left out of the scan chains, with their inputs tied off. A group
+  holds two scan flops (SDFHx1), two inverters, two NAND2, two NOR2, two
+  AO22 and one BUFx4, which follows the block's mix of 18% flops and
+  mostly inverters and AND-OR gates. Of the 40, 24 go on an even grid over
+  the always-on area, 8 inside PD_SW on VDD_SW (two per bank, because an
+  always-on spare can't serve the region's logic), and 8 beside ``u_csr``
+  and ``u_reg_port``. Those 8 give 16 flops, enough for a new 16-bit
+  register (the DROP_TAG change of 1.1 took 9 flops and its read mux). The
+  grid also covers the bank arbiters and the queues' pop logic, where the
+  worst setup paths are. The 440 cells take about 62 um2, under 1% of the
+  cell area.
 * The behaviour with ``test_mode`` high outside scan shift is not specified
   and was not tested.
 * The slice seam check is geometric, and no DRC was run on two stacked
@@ -853,10 +870,16 @@ fills a bank queue), 5.7 mW in the clock network and 1.56 mW of leakage at TT.
 
 The first three columns take the specification's 1.5 mW per SRAM, the last three each SRAM's
 Liberty power at the workload's activity, as sign-off counts it. The limit is 16.8 mV (2.4% of
-0.70 V) on each rail, the block's share of the chip's 3% at 1.25 times the workload's power.
+0.70 V) on each rail at the workload's power. That is the specification's 3% at 1.25 times the
+strided workload's power with 1.5 mW per SRAM, because the drop scales with power.
 Sign-off's own analysis (s10), fed at the worst offset's bumps with the kit's sheet
 resistances, reads 10.0 mV (1.44%) on VDD, 4.5 mV (0.65%) on VDD_SW and 9.7 mV (1.39%) on VSS.
 The drop in the chip's grid above the bumps comes on top of these figures.
+
+Sign-off found no DRC marker on r22 beyond the 32,585 in rules that stock blocks break too
+(s10 and s12). Its DRC deck runs on a sample of 44 of the die's 216 windows of 10 um (about a
+fifth of the die) per draw. On release 1.0, s10 and s12 each drew one sample, and both drew the
+same default one, so their marker lists are identical.
 
 Pin order
 =========
