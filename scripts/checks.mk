@@ -391,3 +391,26 @@ port-budgets: $(VIEWS_DIR)/MANIFEST.txt
 	@VIEWS_DIR=$(VIEWS_DIR) $(STA_CHECK) scripts/port_budgets.tcl > $(CHECKS)/port_budgets.log 2>&1; \
 	status=$$?; grep -v '^Warning' $(CHECKS)/port_budgets.log | grep -E '^(port group|[a-z_]+\*?,|PASS|FAIL)' \
 		|| { echo "FAIL port budgets: no result (see $(CHECKS)/port_budgets.log)"; status=1; }; exit $$status
+
+# Worst setup path of each mode at SS and worst hold path at FF, on a final DEF with the
+# parasitics of a full sign-off run, for the run records. One session per mode and corner.
+WORST_SIGNOFF ?= build/signoff/shimmy_ilv
+WORST_DEF ?= $(FINAL_DEF)
+WORST_RAM_LEF ?= $(dir $(WORST_DEF))fakeregfile_128x64.lef
+WORST_DIR ?= $(CHECKS)/worst_paths
+WORST_SESSIONS := $(foreach mode,$(MODES),$(mode)_SS $(mode)_FF)
+
+.PHONY: worst-paths
+worst-paths: $(addprefix worst-paths-,$(WORST_SESSIONS))
+	@for session in $(WORST_SESSIONS); do sed -n '/^worst/,/^$$/p' $(WORST_DIR)/$$session.log; done
+
+# A session is cut short without an error exit when it is killed, so the result line decides.
+WORST_THREADS ?= 2
+
+worst-paths-%:
+	@mkdir -p $(WORST_DIR)
+	@FINAL_DEF=$(WORST_DEF) RAM_LEF=$(WORST_RAM_LEF) CHECK_SPEF=$(WORST_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef \
+	MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc CORNER=$(lastword $(subst _, ,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(WORST_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/$*.log 2>&1; \
+	grep -q '^worst' $(WORST_DIR)/$*.log \
+		|| { grep '^FAIL' $(WORST_DIR)/$*.log || echo "FAIL worst_paths: $* did not finish (see $(WORST_DIR)/$*.log)"; exit 1; }
