@@ -81,3 +81,83 @@ The own checks and the drop at the bumps that followed in the same invocation pr
 counts: six of seven passed, and the bad equivalence input then found no answer within the
 budget, so it was replaced by the output inverter of commit a687e16, whose case then passed
 (``make check-cases-ci``).
+
+Worst paths
+-----------
+
+``make worst-paths`` printed the worst setup path of each mode at SS and the worst hold path at
+FF, one timer session per mode and corner, on r22's final DEF with s12's own parasitics
+(``WORST_SIGNOFF`` set to s12's output folder, ``WORST_DEF`` to its final DEF). Each slack
+equals the one that s12 reported, to the 0.1 ps that the script prints.
+
+.. list-table:: Worst paths of r22 (s12's parasitics)
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack (ps)
+     - Start
+     - End
+     - Cells
+   * - func, half
+     - setup, SS
+     - +30.6
+     - ``mem_req_ready[1]``
+     - ``u_banks_on.g_bank[1].u_bank.u_queue.out_entry1[8]``
+     - 11
+   * - shift
+     - setup, SS
+     - +678.6
+     - ``u_csr.core_rdata[6]``
+     - ``u_reg_port.reg_rdata[6]``
+     - 3
+   * - func, half, shift
+     - hold, FF
+     - +8.0
+     - ``g_lane[3].u_lane.skid_addr0[33]`` (QN)
+     - ``g_lane[3].u_lane.queue_row1[197]`` (SI)
+     - 0
+
+The functional setup path is the bank queue's pop. The channel's ready enters at the port's
+450 ps budget after the reference clock pin (354.6 ps), passes the 27.5 ps hold buffer
+``hold11373`` and the input buffer, and then nine levels of the pop logic, among them a
+rebuffer with a fanout of 18, into output entry bit 8 of bank 1 (the largest stages, from the
+script's log):
+
+.. code-block:: text
+
+                      450.0  804.6 ^ input external delay
+     1    0.8   12.4    3.3  807.9 ^ mem_req_ready[1] (in)
+     1    1.2   14.7   27.5  835.3 ^ hold11373/Y (BUFx2_ASAP7_75t_R)
+     4    6.0   17.8   22.6  857.9 ^ input156/Y (BUFx6f_ASAP7_75t_L)
+     4    5.8   21.2   35.1 1002.9 ^ u_banks_on._07983_/Y (OR2x6_ASAP7_75t_L)
+    18   10.3   48.3   37.9 1040.8 ^ rebuffer6614/Y (BUFx3_ASAP7_75t_L)
+     1    0.8   26.8   52.4 1093.2 ^ u_banks_on._08011_/Y (AO32x1_ASAP7_75t_R)
+                17.6    0.1 1121.3 ^ ...u_queue.out_entry1[8]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+
+The capturing clock reaches the output entry at 304.4 ps, 50 ps before the reference pin that
+the budget counts from. The data path from the port to D takes 316.7 ps of the 347.2 ps that
+the budget, this skew, the setup time and the uncertainty leave. We would try two things for margin. The first is to make the ready input
+the last select of the pop logic, so that both next values of the output entries are formed
+from registered state and ready only picks one of them in the cell before D. That is an RTL
+change for a later release. The second is to delay the clock of all three output entries of
+each queue together by up to 40 ps in the tree. Entry 0 drives ``mem_req_row`` and
+``mem_req_tag``, which had 143.5 and 124.2 ps of setup slack at SS in the port budgets, and the
+other entries feed only the entry below them. The hold of the ready input into the entries must
+then be checked again at FF, because the same delay comes off it.
+
+In scan shift the core runs at 100 MHz, and the worst setup path is the read data crossing from
+``clk`` into the register port, bounded at 909 ps with the clock latency ignored. Its three cells
+take 193.7 ps, so nothing needs doing there.
+
+The hold path is the same in all three modes. The scan chain stitches ``skid_addr0[33]``'s QN
+straight to the SI of ``queue_row1[197]`` in lane 3, with 0.1 ps of wire. The two registers hang
+on different leaf buffers, and the capture clock arrives 24.9 ps after the launch clock at FF.
+With the 10 ps uncertainty and the 7.1 ps hold time, less 18.5 ps of reconvergence credit, that
+leaves 8.0 ps of the 31.4 ps from clock to SI. The timer keeps this SI check in the functional modes although
+``scan_en`` is held at 0 there, so it is the worst hold path in every mode. We would try
+stitching neighbours on the same leaf buffer first, and a delay cell on the closest SI nets
+next.
+
+The record of release 1.1 needs the same section once its sign-off has run: the target takes
+``WORST_SIGNOFF`` and ``WORST_DEF`` of that run.
