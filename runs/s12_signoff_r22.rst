@@ -136,28 +136,28 @@ script's log):
                 17.6    0.1 1121.3 ^ ...u_queue.out_entry1[8]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
 
 The capturing clock reaches the output entry at 304.4 ps, 50 ps before the reference pin that
-the budget counts from. The data path from the port to D takes 316.7 ps of the 347.2 ps that
-the budget, this skew, the setup time and the uncertainty leave. We would try two things for margin. The first is to make the ready input
-the last select of the pop logic, so that both next values of the output entries are formed
-from registered state and ready only picks one of them in the cell before D. That is an RTL
-change for a later release. The second is to delay the clock of all three output entries of
-each queue together by up to 40 ps in the tree. Entry 0 drives ``mem_req_row`` and
-``mem_req_tag``, which had 143.5 and 124.2 ps of setup slack at SS in the port budgets, and the
-other entries feed only the entry below them. The hold of the ready input into the entries must
-then be checked again at FF, because the same delay comes off it.
+the budget counts from. The data path from the port to D takes 316.7 ps of the 347.2 ps that the
+budget, this skew, the setup time and the uncertainty leave. We would try two things for margin.
+The first is to make the ready input the last select of the pop logic, so that both next values
+of the output entries are formed from registered state and ready only picks one of them in the
+cell before D. That is an RTL change for a later release. The second is to delay the clock of
+all three output entries of each queue together by up to 40 ps in the tree. Entry 0 drives
+``mem_req_row`` and ``mem_req_tag``, which had 143.5 and 124.2 ps of setup slack at SS in the
+port budgets, and the other entries feed only the entry below them. The hold of the ready input
+into the entries must then be checked again at FF, because the same delay comes off it.
 
 In scan shift the core runs at 100 MHz, and the worst setup path is the read data crossing from
-``clk`` into the register port, bounded at 909 ps with the clock latency ignored. Its three cells
-take 193.7 ps, so nothing needs doing there.
+``clk`` into the register port, bounded at 909 ps with the clock latency ignored. Its three
+cells take 193.7 ps, so nothing needs doing there.
 
 The hold path is the same in all three modes. The scan chain stitches ``skid_addr0[33]``'s QN
 straight to the SI of ``queue_row1[197]`` in lane 3, with 0.1 ps of wire. The two registers hang
 on different leaf buffers, and the capture clock arrives 24.9 ps after the launch clock at FF.
 With the 10 ps uncertainty and the 7.1 ps hold time, less 18.5 ps of reconvergence credit, that
-leaves 8.0 ps of the 31.4 ps from clock to SI. The timer keeps this SI check in the functional modes although
-``scan_en`` is held at 0 there, so it is the worst hold path in every mode. We would try
-stitching neighbours on the same leaf buffer first, and a delay cell on the closest SI nets
-next.
+leaves 8.0 ps of the 31.4 ps from clock to SI. The timer keeps this SI check in the functional
+modes although ``scan_en`` is held at 0 there, so it is the worst hold path in every mode. We
+would try stitching neighbours on the same leaf buffer first, and a delay cell on the closest SI
+nets next.
 
-The record of release 1.1 needs the same section once its sign-off has run: the target takes
+The record of release 1.1 needs the same section once its sign-off has run. The target then takes
 ``WORST_SIGNOFF`` and ``WORST_DEF`` of that run.
