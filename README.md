@@ -110,7 +110,9 @@ and each of those checks' bad inputs. `make signoff` builds from a clean checkou
 hand-off views, runs the whole sign-off and then the project's own checks and the drop at the
 bumps. `make release` runs sign-off with the release bars. `make views RUN=NAME` writes the
 hand-off views of a layout run into build/views with a manifest, and opens each one with a
-second program. `make check-cases` runs every own check's bad inputs. `make model` runs the
+second program. `make worst-paths` prints the worst setup path of each mode at SS and the worst
+hold path at FF from a sign-off run's parasitics (`WORST_SIGNOFF`) and a final DEF (`WORST_DEF`)
+for the run records. `make check-cases` runs every own check's bad inputs. `make model` runs the
 Murphi models of the ordering rules (outside CI). `make help` lists the rest.
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD-flow-scripts
