@@ -104,7 +104,7 @@ index e366178..0184196 100644
        end
        lane_loads[lane][index].returned = 1'b1;
 diff --git a/tb/shimmy_ilv_tb.sv b/tb/shimmy_ilv_tb.sv
-index 2fbd690..8d37b1b 100644
+index 2fbd690..61786b0 100644
 --- a/tb/shimmy_ilv_tb.sv
 +++ b/tb/shimmy_ilv_tb.sv
 @@ -10,6 +10,8 @@ module shimmy_ilv_tb;
@@ -116,7 +116,15 @@ index 2fbd690..8d37b1b 100644
    localparam bit [31:0] ID_VALUE = 32'h5349_4c56;
  
    // Netlists rename the bank groups, so the fault names the SRAM by the part of
-@@ -248,6 +250,11 @@ module shimmy_ilv_tb;
+@@ -106,6 +108,7 @@ module shimmy_ilv_tb;
+   bit reg_armed = 1'b0;
+   logic reg_ack_last = 1'b0;
+   logic reg_req_last = 1'b0;
++  logic [31:0] reg_rdata_last = '0;
+   int acks_this_request = 0;
+   bit bist_done_expected = 1'b0;
+ 
+@@ -248,6 +251,11 @@ module shimmy_ilv_tb;
        fail($sformatf("unknown handshake output: req_ready %b load_valid %b mem_req_valid %b mem_rsp_ready %b",
                       req_ready, load_valid, mem_req_valid, mem_rsp_ready));
  
@@ -128,7 +136,20 @@ index 2fbd690..8d37b1b 100644
      // Nothing may be taken or offered while the core reset is asserted
      if (rst_n !== 1'b1) begin
        if (req_ready !== 4'd0 || load_valid !== 4'd0 || mem_req_valid !== 8'd0 || mem_rsp_ready !== 8'd0)
-@@ -490,8 +497,18 @@ module shimmy_ilv_tb;
+@@ -416,8 +424,12 @@ module shimmy_ilv_tb;
+             fail("reg_ack rose twice for one reg_req");
+           acks_this_request++;
+         end
++        if (reg_rst_n === 1'b1 && reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_rdata !== reg_rdata_last)
++          fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high (address %02h)",
++                         reg_rdata_last, reg_rdata, reg_addr));
+       end
+       reg_ack_last = reg_ack;
++      reg_rdata_last = reg_rdata;
+       reg_req_last = reg_req;
+     end
+   end
+@@ -490,8 +502,18 @@ module shimmy_ilv_tb;
      check_register(REG_STATUS, status_value(1'b1), what);
    endtask
  
@@ -147,7 +168,69 @@ index 2fbd690..8d37b1b 100644
    endtask
  
    // Writes CTRL; a change of mode is predicted to take effect at the drain
-@@ -1073,7 +1090,7 @@ module shimmy_ilv_tb;
+@@ -943,7 +965,33 @@ module shimmy_ilv_tb;
+     check_dropped("after register resets");
+   endtask
+ 
++  // Writes CTRL with the slice empty and counts the cycles in which req_ready is low
++  task automatic timed_switch(bit eight, output int closed);
++    int cycles;
++    fork
++      write_mode(eight);
++      begin
++        cycles = 0;
++        wait (reg_req === 1'b1);
++        do
++          @(posedge clk);
++        while (req_ready[0] === 1'b1);
++        do begin
++          @(posedge clk);
++          cycles++;
++        end while (req_ready[0] === 1'b0 && cycles < 1000);
++      end
++    join
++    closed = cycles;
++  endtask
++
+   task automatic run_mode_switch();
++    int wake_after_reset;
++    int wake_after_switch;
++    int wake_after_read;
++    int close_after_switch;
++    int close_after_read;
++
+     set_lanes(10, 90);
+     set_channels(10, 40, 1'b1, 90, 10);
+     for (int step = 0; step < 3; step++) begin
+@@ -975,6 +1023,27 @@ module shimmy_ilv_tb;
+       wait_drained(500);
+     end
+     check_status("after late requests");
++
++    // With the slice empty, a switch keeps the port closed for a number of
++    // cycles set by the sequence alone: the same as the first access after a
++    // core reset, right after another switch, and after a read
++    core_reset_pulse(4);
++    wait_cycles(4);
++    timed_switch(1'b1, wake_after_reset);
++    timed_switch(1'b0, close_after_switch);
++    timed_switch(1'b1, wake_after_switch);
++    check_status("switches back to back");
++    timed_switch(1'b0, close_after_read);
++    check_status("switch to four banks after a read");
++    timed_switch(1'b1, wake_after_read);
++    $display("port closed for %0d, %0d and %0d cycles going to eight banks (after a core reset, a switch, a read), %0d and %0d going to four (after a switch, a read)",
++             wake_after_reset, wake_after_switch, wake_after_read, close_after_switch, close_after_read);
++    if (wake_after_reset != wake_after_read || wake_after_switch != wake_after_read)
++      fail($sformatf("switch to eight banks closed the port for %0d, %0d and %0d cycles after a core reset, a switch and a read",
++                     wake_after_reset, wake_after_switch, wake_after_read));
++    if (close_after_switch != close_after_read)
++      fail($sformatf("switch to four banks closed the port for %0d and %0d cycles after a switch and a read",
++                     close_after_switch, close_after_read));
+   endtask
+ 
+   task automatic run_bist_fault();
+@@ -1073,7 +1142,7 @@ module shimmy_ilv_tb;
        fail($sformatf("bench counted %0d dropped returns, expected 4", model.dropped));
      check_dropped("returns of delivered and idle tags");
      reg_access(1'b1, REG_DROPPED, 32'hffff_ffff, unused);
@@ -156,14 +239,69 @@ index 2fbd690..8d37b1b 100644
      check_dropped("DROPPED after a write");
  
      // Register map
-@@ -1106,6 +1123,138 @@ module shimmy_ilv_tb;
+@@ -1106,6 +1175,193 @@ module shimmy_ilv_tb;
      add_random_traffic(40, 20, 0, 0);
      wait_drained(2000);
      check_dropped("after stale returns on every lane");
 +
 +    drop_tag_resets();
 +    drop_tag_lanes();
++    drop_tag_channel_order();
 +    drop_tag_clear_edges();
++    slots_delivered_alone();
++  endtask
++
++  // Each lane takes returns from channels 1 and 5 at one edge after channel 1
++  // served it before channel 5 did, so channel 1's return drops first and
++  // DROP_TAG holds its tag. Channel 5 serves the lane from its second entry,
++  // with its first holding a return for the next lane.
++  task automatic drop_tag_channel_order();
++    bit [31:0] unused;
++    bit [8:0] first;
++    int other;
++
++    for (int lane = 0; lane < LANES; lane++) begin
++      other = (lane + 1) % LANES;
++      channel_inject[1].push_back('{due: 0, tag: {2'(lane), 7'd100}, data: 64'h0bad_0bad_0bad_0bad});
++      wait_cycles(30);
++      channel_inject[5].push_back('{due: 0, tag: {2'(other), 7'd101}, data: 64'h0bad_0bad_0bad_0bad});
++      channel_inject[5].push_back('{due: 0, tag: {2'(lane), 7'd102}, data: 64'h0bad_0bad_0bad_0bad});
++      wait_cycles(30);
++
++      reg_access(1'b1, REG_DROPPED, 32'd1, unused);
++      model.clear_dropped();
++      first = {2'(lane), 7'd103};
++      channel_inject[1].push_back('{due: 0, tag: first, data: 64'h0bad_0bad_0bad_0bad});
++      channel_inject[5].push_back('{due: 0, tag: {2'(lane), 7'd104}, data: 64'h0bad_0bad_0bad_0bad});
++      wait_cycles(30);
++      check_dropped($sformatf("lane %0d, channels 1 and 5 at one edge", lane));
++      check_register(REG_DROP_TAG, {16'd0, 1'b1, 6'd0, first},
++                     $sformatf("lane %0d, channel 1 served less recently than channel 5", lane));
++    end
++  endtask
++
++  // Loads sent one at a time, so that every slot of every lane is last
++  // delivered straight from its return with nothing else in flight; a stale
++  // return to each of those slots must then drop
++  task automatic slots_delivered_alone();
++    bit [31:0] unused;
++
++    set_lanes(0, 100);
++    set_channels(2, 2, 1'b0, 100, 0);
++    for (int slot = 0; slot < SLOTS; slot++) begin
++      for (int lane = 0; lane < LANES; lane++)
++        lane_stream[lane].push_back(random_address());
++      wait_drained(100);
++    end
++    reg_access(1'b1, REG_DROPPED, 32'd1, unused);
++    model.clear_dropped();
++    for (int slot = 0; slot < SLOTS; slot++)
++      for (int lane = 0; lane < LANES; lane++)
++        channel_inject[(slot + lane) % BANKS].push_back('{due: 0, tag: {2'(lane), 7'(slot)}, data: 64'h0bad_0bad_0bad_0bad});
++    wait_cycles(200);
++    if (model.dropped != LANES * SLOTS)
++      fail($sformatf("bench counted %0d dropped returns after single loads, expected 512", model.dropped));
++    check_dropped("stale returns after single loads on every slot");
 +  endtask
 +
 +  // DROP_TAG holds through a register reset in traffic, and a core reset in
@@ -295,7 +433,7 @@ index 2fbd690..8d37b1b 100644
    endtask
  
    // Unowed returns spread over every channel and lane, none of them owed
-@@ -1121,6 +1270,7 @@ module shimmy_ilv_tb;
+@@ -1121,6 +1377,7 @@ module shimmy_ilv_tb;
      longint total_at_request;
      longint total_at_ack;
      longint start;
@@ -303,7 +441,7 @@ index 2fbd690..8d37b1b 100644
  
      max_cycles = 40000;
      set_lanes(0, 100);
-@@ -1133,6 +1283,7 @@ module shimmy_ilv_tb;
+@@ -1133,6 +1390,7 @@ module shimmy_ilv_tb;
      wait_drained(20000);
      $display("%.2f returns dropped per cycle", real'(model.dropped_total) / real'(cycle - start));
      check_dropped("65,000 dropped returns");
@@ -311,7 +449,7 @@ index 2fbd690..8d37b1b 100644
  
      // Across the limit with several drops in a cycle, then well beyond it
      add_unowed_returns(1500);
-@@ -1140,13 +1291,17 @@ module shimmy_ilv_tb;
+@@ -1140,13 +1398,17 @@ module shimmy_ilv_tb;
      if (model.dropped != 65535)
        fail($sformatf("bench counted %0d dropped returns, expected to saturate at 65535", model.dropped));
      check_dropped("66,500 dropped returns");
@@ -329,7 +467,7 @@ index 2fbd690..8d37b1b 100644
  
      // A clearing write while returns are dropped: the count restarts from the
      // cycle in which the write takes effect, somewhere between the request
-@@ -1171,11 +1326,13 @@ module shimmy_ilv_tb;
+@@ -1171,11 +1433,13 @@ module shimmy_ilv_tb;
      if (value < 32'(model.dropped_total - total_at_ack) || value > 32'(model.dropped_total - total_at_request))
        fail($sformatf("DROPPED reads %0d after a clear in traffic, expected %0d to %0d",
                       value, model.dropped_total - total_at_ack, model.dropped_total - total_at_request));
