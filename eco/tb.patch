@@ -104,7 +104,7 @@ index e366178..0184196 100644
        end
        lane_loads[lane][index].returned = 1'b1;
 diff --git a/tb/shimmy_ilv_tb.sv b/tb/shimmy_ilv_tb.sv
-index 2fbd690..61786b0 100644
+index 2fbd690..3baf632 100644
 --- a/tb/shimmy_ilv_tb.sv
 +++ b/tb/shimmy_ilv_tb.sv
 @@ -10,6 +10,8 @@ module shimmy_ilv_tb;
@@ -168,30 +168,44 @@ index 2fbd690..61786b0 100644
    endtask
  
    // Writes CTRL; a change of mode is predicted to take effect at the drain
-@@ -943,7 +965,33 @@ module shimmy_ilv_tb;
+@@ -941,9 +963,47 @@ module shimmy_ilv_tb;
+     wait_drained(4000);
+     check_status("after register resets");
      check_dropped("after register resets");
-   endtask
- 
-+  // Writes CTRL with the slice empty and counts the cycles in which req_ready is low
-+  task automatic timed_switch(bit eight, output int closed);
-+    int cycles;
-+    fork
-+      write_mode(eight);
-+      begin
-+        cycles = 0;
-+        wait (reg_req === 1'b1);
-+        do
-+          @(posedge clk);
-+        while (req_ready[0] === 1'b1);
-+        do begin
-+          @(posedge clk);
-+          cycles++;
-+        end while (req_ready[0] === 1'b0 && cycles < 1000);
-+      end
-+    join
-+    closed = cycles;
++
++    // Register reset while reg_ack is high, before reg_req falls
++    reg_start(1'b0, REG_ID, 32'd0);
++    reg_wait_ack(value);
++    @(negedge reg_clk);
++    reg_rst_n = 1'b0;
++    reg_req = 1'b0;
++    wait_reg_cycles(3);
++    @(negedge reg_clk);
++    reg_rst_n = 1'b1;
++    check_register(REG_ID, ID_VALUE, "ID after a register reset with reg_ack high");
 +  endtask
 +
++  // Cycles in which req_ready is low, from the first after reg_req rises
++  task automatic count_closed(output int closed);
++    closed = 0;
++    wait (reg_req === 1'b1);
++    do
++      @(posedge clk);
++    while (req_ready[0] === 1'b1);
++    do begin
++      @(posedge clk);
++      closed++;
++    end while (req_ready[0] === 1'b0 && closed < 5000);
++  endtask
++
++  // Writes CTRL with the slice empty and counts the cycles in which req_ready is low
++  task automatic timed_switch(bit eight, output int closed);
++    fork
++      write_mode(eight);
++      count_closed(closed);
++    join
+   endtask
+ 
    task automatic run_mode_switch();
 +    int wake_after_reset;
 +    int wake_after_switch;
@@ -202,7 +216,7 @@ index 2fbd690..61786b0 100644
      set_lanes(10, 90);
      set_channels(10, 40, 1'b1, 90, 10);
      for (int step = 0; step < 3; step++) begin
-@@ -975,6 +1023,27 @@ module shimmy_ilv_tb;
+@@ -975,9 +1035,32 @@ module shimmy_ilv_tb;
        wait_drained(500);
      end
      check_status("after late requests");
@@ -230,7 +244,29 @@ index 2fbd690..61786b0 100644
    endtask
  
    task automatic run_bist_fault();
-@@ -1073,7 +1142,7 @@ module shimmy_ilv_tb;
++    int closed;
++
+     set_lanes(0, 100);
+     set_channels(5, 20, 1'b1, 100, 0);
+     check_register(REG_BIST_PASS, 32'd0, "BIST pass bits after reset");
+@@ -999,8 +1082,15 @@ module shimmy_ilv_tb;
+     run_bist();
+     check_register(REG_BIST_PASS, 32'h0000_0000, "BIST in eight-bank mode, every SRAM stuck");
+ 
++    // March C- takes one cycle for each of its 10 operations on each of 128 words
+     ilv_fault_pkg::stuck_instance = "";
+-    run_bist();
++    fork
++      run_bist();
++      count_closed(closed);
++    join
++    $display("port closed for %0d cycles by a BIST run with the slice empty", closed);
++    if (closed < 10 * 128)
++      fail($sformatf("BIST run closed the port for %0d cycles, fewer than its 1280 operations", closed));
+     check_register(REG_BIST_PASS, 32'h0000_0fff, "clean BIST in eight-bank mode");
+     add_random_traffic(60, 20, 0, 0);
+     wait_drained(3000);
+@@ -1073,7 +1163,7 @@ module shimmy_ilv_tb;
        fail($sformatf("bench counted %0d dropped returns, expected 4", model.dropped));
      check_dropped("returns of delivered and idle tags");
      reg_access(1'b1, REG_DROPPED, 32'hffff_ffff, unused);
@@ -239,7 +275,7 @@ index 2fbd690..61786b0 100644
      check_dropped("DROPPED after a write");
  
      // Register map
-@@ -1106,6 +1175,193 @@ module shimmy_ilv_tb;
+@@ -1106,6 +1196,193 @@ module shimmy_ilv_tb;
      add_random_traffic(40, 20, 0, 0);
      wait_drained(2000);
      check_dropped("after stale returns on every lane");
@@ -433,7 +469,7 @@ index 2fbd690..61786b0 100644
    endtask
  
    // Unowed returns spread over every channel and lane, none of them owed
-@@ -1121,6 +1377,7 @@ module shimmy_ilv_tb;
+@@ -1121,6 +1398,7 @@ module shimmy_ilv_tb;
      longint total_at_request;
      longint total_at_ack;
      longint start;
@@ -441,7 +477,7 @@ index 2fbd690..61786b0 100644
  
      max_cycles = 40000;
      set_lanes(0, 100);
-@@ -1133,6 +1390,7 @@ module shimmy_ilv_tb;
+@@ -1133,6 +1411,7 @@ module shimmy_ilv_tb;
      wait_drained(20000);
      $display("%.2f returns dropped per cycle", real'(model.dropped_total) / real'(cycle - start));
      check_dropped("65,000 dropped returns");
@@ -449,7 +485,7 @@ index 2fbd690..61786b0 100644
  
      // Across the limit with several drops in a cycle, then well beyond it
      add_unowed_returns(1500);
-@@ -1140,13 +1398,17 @@ module shimmy_ilv_tb;
+@@ -1140,13 +1419,17 @@ module shimmy_ilv_tb;
      if (model.dropped != 65535)
        fail($sformatf("bench counted %0d dropped returns, expected to saturate at 65535", model.dropped));
      check_dropped("66,500 dropped returns");
@@ -467,7 +503,7 @@ index 2fbd690..61786b0 100644
  
      // A clearing write while returns are dropped: the count restarts from the
      // cycle in which the write takes effect, somewhere between the request
-@@ -1171,11 +1433,13 @@ module shimmy_ilv_tb;
+@@ -1171,11 +1454,13 @@ module shimmy_ilv_tb;
      if (value < 32'(model.dropped_total - total_at_ack) || value > 32'(model.dropped_total - total_at_request))
        fail($sformatf("DROPPED reads %0d after a clear in traffic, expected %0d to %0d",
                       value, model.dropped_total - total_at_ack, model.dropped_total - total_at_request));
