@@ -104,7 +104,7 @@ index e366178..0184196 100644
        end
        lane_loads[lane][index].returned = 1'b1;
 diff --git a/tb/shimmy_ilv_tb.sv b/tb/shimmy_ilv_tb.sv
-index 2fbd690..3baf632 100644
+index 2fbd690..58939ac 100644
 --- a/tb/shimmy_ilv_tb.sv
 +++ b/tb/shimmy_ilv_tb.sv
 @@ -10,6 +10,8 @@ module shimmy_ilv_tb;
@@ -317,8 +317,8 @@ index 2fbd690..3baf632 100644
 +  endtask
 +
 +  // Loads sent one at a time, so that every slot of every lane is last
-+  // delivered straight from its return with nothing else in flight; a stale
-+  // return to each of those slots must then drop
++  // delivered straight from its return with nothing else in flight. A stale
++  // return to each of those slots must then drop.
 +  task automatic slots_delivered_alone();
 +    bit [31:0] unused;
 +
