@@ -6,7 +6,7 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings DR-1 to DR-11 come from that
 review, and R2-1 to R2-5 from a second review of the fixed plan. Rows B-1 to
 B-17 are faults that the runs found while the design was built, and T-1 to
-T-5 gaps in the tests that were closed for the release. T-6 to T-10 are the
+T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1. Each row gives
 the failing case, the fix now in the design or the reason for none, and the
@@ -508,3 +508,66 @@ Liberty power.
      - Bench run unsolicited (eco_bench). The same draw (eco_mutants_seed2)
        now catches it. The default draw (eco_mutants) catches 30 of 30 and
        20 of 20 control mutants, none of them in the new logic.
+   * - T-11
+     - The second draw of mutants (seed 2, eco_mutants_seed2) also left five
+       survivors in the logic of release 1.0. No run saw ``reg_rdata``
+       change in the second cycle of ``reg_ack``. No run gave lane 0 a
+       return from the second entry of channel 5 with nothing else for
+       lane 0, where a lost priority update of its arbiter survived. No
+       run sent a stale return to a slot of lane 0 after a load that was
+       delivered straight from its return, so slot 23 left issued after
+       delivery survived. The three-cycle wait after ``accept`` falls could
+       take its length from the access before, which the bench did not
+       time. The register reset synchronizer's test mode bypass stuck open
+       acts only with ``test_mode`` high.
+     - minor
+     - The bench checks that ``reg_rdata`` holds while ``reg_ack`` is high.
+       Each lane takes a return from channels 1 and 5 at one edge, after
+       channel 1 served it alone and then channel 5 from its second entry,
+       so DROP_TAG must hold channel 1's tag (the least recently served
+       channel goes first). A single load at a time then passes through
+       every slot of every lane before a stale return to each slot, and all
+       512 must drop. With the slice empty, a switch must keep ``req_ready``
+       low for the same number of cycles as the first access after a core
+       reset, right after another switch and after a read. Only the wait
+       shows at the ports, because a request taken as ``accept`` falls is
+       in its skid buffer at the next edge. The bypass survivor stays,
+       because the specification leaves the ports free with ``test_mode``
+       high outside shift and the bench holds it at 0 (T-2).
+     - Bench runs unsolicited and mode_switch (eco_bench_t11c). The port
+       stays closed for 22 cycles going to eight banks and 7 going to four
+       after each history. The same draw (eco_mutants_t11b_seed2) catches
+       all but the bypass, 29 of 30 and 20 of 20 control mutants. There
+       ``reg_rdata`` of a read changes from 0 to 0x10000 under ``reg_ack``,
+       DROP_TAG reads 0x8068 where 0x8067 is expected, lane 0 delivers the
+       stale word, and the port stays closed for 19 and 34 cycles after a
+       core reset and a switch.
+   * - T-12
+     - A third draw (seed 3, eco_mutants_t11_seed3) left five survivors,
+       none of them in the ECO's logic. A register reset reached the port
+       one ``reg_clk`` edge late, so ``reg_ack`` stayed high into the
+       reset, and no run asserted the reset with ``reg_ack`` high. Two
+       mutants of the BIST controller ran each descending element of
+       March C- over one word, which still passes every SRAM with a stuck
+       bit. The return buffer of channel 5 left reset with
+       ``mem_rsp_ready`` high, and the queue of bank 6 kept its read flag
+       through a reset or flush.
+     - minor
+     - A register reset falls while ``reg_ack`` is high, and the bench's
+       check that ``reg_ack`` is low in register reset applies at the next
+       edge. BIST with the slice empty must keep ``req_ready`` low for at
+       least its 1,280 operations. Two survivors stay. Channel 5's ready
+       rises one cycle earlier after the region's reset, where the
+       interface bounds only channels 0 to 3, and a return taken then is
+       dropped and counted all the same. Bank 6's read flag follows the
+       SRAM read enable, which is 0 from the second edge of any reset
+       (the synchronizer holds it for at least two) and in the flush
+       cycle (BIST starts only on drained queues), so no input reaches a
+       difference, though the proof did not finish.
+     - Bench runs reg_reset and bist_fault (eco_bench_t11c), with BIST
+       closing the port for 1,292 cycles. The same draw
+       (eco_mutants_t11b_seed3) catches 30 of 30 and 18 of 20 control
+       mutants. There ``reg_ack`` is high in register reset and BIST closes
+       the port for 784 cycles. All 12 runs pass in 3.1 s of simulation
+       for 80,635 cycles (73 us), and the default draw (eco_mutants_t11b)
+       catches 30 of 30 and 20 of 20.
