@@ -19,3 +19,24 @@ shimmy_ilv,setup_slack_ns,0.03058
 shimmy_ilv,synth_cells,41512
 shimmy_ilv,timed_endpoints,59886
 shimmy_ilv,wire_length_um,424865
+shimmy_ilv_eco1,bench_cycles,2723
+shimmy_ilv_eco1,bench_loads_per_cycle,3.85
+shimmy_ilv_eco1,bench_request_latency_cycles,5
+shimmy_ilv_eco1,bench_return_latency_cycles,4
+shimmy_ilv_eco1,bench_window_end_ns,1867
+shimmy_ilv_eco1,bench_window_start_ns,411
+shimmy_ilv_eco1,cell_area_um2,7128.72
+shimmy_ilv_eco1,core_area_um2,18801.2
+shimmy_ilv_eco1,die_area_um2,20079.4
+shimmy_ilv_eco1,eco_nets_rerouted,498
+shimmy_ilv_eco1,excepted_endpoints,1656
+shimmy_ilv_eco1,exceptions,17
+shimmy_ilv_eco1,hold_slack_ns,0.007982
+shimmy_ilv_eco1,max_delays_ns,10.909
+shimmy_ilv_eco1,multicycles,3
+shimmy_ilv_eco1,period_ns,0.909
+shimmy_ilv_eco1,power_mw,44.9519
+shimmy_ilv_eco1,setup_slack_ns,0.03098
+shimmy_ilv_eco1,synth_cells,41490
+shimmy_ilv_eco1,timed_endpoints,60108
+shimmy_ilv_eco1,wire_length_um,428748
