@@ -8,9 +8,10 @@ review, and R2-1 to R2-5 from a second review of the fixed plan. Rows B-1 to
 B-17 are faults that the runs found while the design was built, and T-1 to
 T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
-1.1. Each row gives
-the failing case, the fix now in the design or the reason for none, and the
-run or check that covers it with its result.
+1.1, and E-1 to E-8 those that its layout script met on the routed layout
+of release 1.0. Each row gives the failing case, the fix now in the design
+or the reason for none, and the run or check that covers it with its
+result.
 
 Bench runs are judged by the whole sign-off on the RTL and on the synthesized
 and final netlists, in runs s01 (layout r07), s03 (layout r19) and s10 (the
@@ -18,7 +19,9 @@ release layout r22, from a clean clone). Rows name the run that last covered
 them. The project's own checks ran with ``make checks`` on r22, the floorplan
 and equivalence checks on its placed layout and the others on its final
 layout, and ``make ir`` ran on r22 at 1.5 mW per SRAM and at the SRAMs'
-Liberty power.
+Liberty power. The ECO's rows name its layout r22_eco1, the whole sign-off
+run e03 on it, and ``make eco-checks`` and ``make eco-ir``, the same own
+checks and drop on the ECO's files.
 
 .. list-table::
    :header-rows: 1
@@ -571,3 +574,83 @@ Liberty power.
        the port for 784 cycles. All 12 runs pass in 3.1 s of simulation
        for 80,635 cycles (73 us), and the default draw (eco_mutants_t11b)
        catches 30 of 30 and 20 of 20.
+   * - E-1
+     - The new ``make eco`` target met an older one of the same name, the
+       timing round on a routed database, whose recipe then ran on r22 and
+       stopped for want of parasitics (it wrote nothing).
+     - minor
+     - The timing round is now ``make timing-eco``; ``make eco`` is the
+       functional ECO alone.
+     - ``make eco`` on r22 (layout r22_eco1), which leaves r22's results
+       untouched.
+   * - E-2
+     - The sweep of dead logic reached one net from two removed cells and
+       read it again after it had been destroyed, which stopped the script.
+     - minor
+     - The sweep keeps net names and looks each one up again.
+     - ``make eco`` on r22: 33 cells of the old read-data cones removed, each
+       one named in the frozen table's exceptions; sign-off's structure
+       check finds no undriven or unread net (e03).
+   * - E-3
+     - The new flip-flops took their names as synthesis wrote them
+       (``u_csr.drop_tag[8]$_DFFE_PP_``), while the database keeps the
+       start's flattened names with escaped brackets. Sign-off's extraction
+       then found 92 nets on the new flip-flops without whole parasitics,
+       and its power and drop could not read them.
+     - serious
+     - The script gives new flip-flops the escaped form, as the start's
+       registers have it.
+     - Sign-off run e01 (failed: parasitics, power, ir); e03 on the fixed
+       layout passes all three.
+   * - E-4
+     - Fill and decap cells cover every free site of the routed layout, so
+       no new cell has room, and fill taken out and placed again anew would
+       show as a change of the whole layout.
+     - minor
+     - The script takes the 55,407 fill cells out, places the new cells with
+       every start cell held, and puts each fill cell back under its own
+       name and place unless a new cell covers it (263 gave way); new fill
+       closes the gaps.
+     - ``make eco``: 0 start cells moved; sign-off's frozen placement passes
+       with only the 33 listed removals (e03).
+   * - E-5
+     - Hold repair on the whole database may buffer or resize any cell,
+       which the frozen placement forbids, and the routed start has paths
+       within a few ps of the hold margin at placement estimates.
+     - minor
+     - Repair runs with every start cell and net marked do-not-touch, so
+       buffers go on new nets only (one was added); the new flip-flops hang
+       on the nearest ungated leaf of clk's tree.
+     - Sign-off run e03: hold +8.0 ps at FF and setup +31.0 ps at SS in func, against +8.0 and +30.6 on r22 (s12);
+       frozen clock tree passes with the 37 new sinks listed.
+   * - E-6
+     - Each new flip-flop must be a scan flip-flop on an always-on chain of
+       clk; a chain that ends on a new flip-flop, or one that crosses into
+       the region, would break the chain rules of the 1.0 layout.
+     - minor
+     - The new flip-flops of each module form one segment ahead of the
+       nearest always-on chain flip-flop on ungated clk, outside the region;
+       no chain's ends change.
+     - ``make eco-checks``: the scan shift check passes on all 16 chains of
+       the ECO's netlist, now 698, 698, 698, 698, 705, 705, 707, 698, 712,
+       698, 688, 370, 370, 367, 369 and 42 flip-flops (9,223); crossings pass
+       (e03).
+   * - E-7
+     - The ECO's synthesis of the whole patched RTL differs from r22's
+       outside the changed cones (41,502 cells against 41,512), and only the
+       cones of the listed and added registers are copied. A changed register
+       missing from the list would keep its 1.0 logic.
+     - serious
+     - The changed registers are listed with their reason in
+       eco/changed_registers.txt; the added ones are found by name.
+     - ``make eco-checks``: the equivalence checker proves the ECO's final
+       netlist equal to the patched RTL (exit 0); sign-off's equiv and rtl
+       pass (e03).
+   * - E-8
+     - The captured slot registers have no reset, so TAG holds unknown bits
+       after power-up.
+     - minor
+     - TAG reads 0 while VALID is 0, and VALID follows DROPPED, which the
+       core reset clears.
+     - ``make eco-checks``: reset X check on the ECO's RTL and netlist, every
+       control output known from reset on.
