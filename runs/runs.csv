@@ -17,3 +17,4 @@ x2_reorder_macro_grid,place,3,,,,,,10301,52213
 x3_no_west_band,place,3,,,,,,10301,52213
 r21_drop_closure,route,3,23.6,0.0,10.6,63,0,10695,55890
 r22_macro_grid_pads,route,3,26.6,0.0,12.1,10,0,10627,55414
+r22_eco1,eco,3,26.7,0.0,8.2,,0,10652,55593
