@@ -166,7 +166,8 @@ order. A controller never returns a tag that it does not owe.
 
 The slice can detect a return of a tag that it does not owe only while the
 tag's slot is free or already holds data. It then drops the return and counts
-it in the DROPPED register. Once the lane has given that slot to a new load,
+it in the DROPPED register; from release 1.1, DROP_TAG holds the tag of the
+first such return since DROPPED was cleared. Once the lane has given that slot to a new load,
 the slice takes such a return as the new load's data and delivers it, and the
 new load's own return is normally dropped later in its place. Under sustained
 traffic a lane reuses each slot after 128 loads, so DROPPED shows that the
@@ -570,6 +571,67 @@ run therefore reads 0xF0F in four-bank mode and 0xFFF in eight-bank mode, and
 the region's SRAMs can be tested only after the power-up sequence. The bank
 queues use 41 of the 64 bits, but BIST tests all of them.
 
+Release 1.1: DROP_TAG by ECO
+============================
+
+Release 1.1 adds one read-only register, DROP_TAG at address 0x06, which holds
+the tag {lane, slot} of the first return dropped since DROPPED was last
+cleared or the core reset, with a valid bit that follows DROPPED (see the
+register map of the Shimmy-ILV interface specification). Address 0x06 read as
+zero before. Every other register, port and timing is as in release 1.0.
+
+The change is an ECO on release 1.0's routed layout r22, so the chip's view of
+the slice keeps the same outline, ports, pin shapes and order, bumps, power
+grid and region. The ECO layout r22_eco1 adds 212 cells (37 scan flip-flops,
+174 gates and one hold buffer), all always-on, and removes 33 gates of the old
+read-data cones; no start cell moved or changed size, and 498 nets were routed
+again. The clock tree is 1.0's with the 37 new flip-flops on the nearest leaf
+buffers of ``clk``. Scan chains 4, 5, 6 and 8 grew to 705, 705, 707 and 712
+flip-flops; the others keep their lengths (9,223 scan flip-flops in all), and
+the chains' ends and ports are unchanged.
+
+The views of release 1.1 are those of r22_eco1 (``make eco-views``, written
+into ``build/eco/views`` with their manifest); ``make views`` still writes
+those of release 1.0 from r22. Both layouts are rebuilt by ``make signoff``
+from one checkout: the design's sources build r22, and the ECO's patches in
+``eco/`` build r22_eco1 on top of it.
+
+.. list-table:: Release 1.0 (sign-off run s12 on r22) against 1.1 (run e03 on r22_eco1)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup slack, func and half, SS / TT / FF (ps)
+     - +30.6 / +152.8 / +217.0
+     - +31.0 / +153.0 / +217.2
+   * - Setup slack, shift, SS / TT / FF (ps)
+     - +678.6 / +756.9 / +800.6
+     - +679.3 / +756.7 / +800.3
+   * - Hold slack, every mode, SS / TT / FF (ps)
+     - +30.4 / +16.9 / +8.0
+     - +30.4 / +17.0 / +8.0
+   * - Clock arrival at the port registers, SS / TT / FF (ps)
+     - 331.6 / 231.0 / 173.7
+     - 330.5 / 230.2 / 173.1
+   * - Port register skew at SS, clock pin slew at TT (ps)
+     - 24.2, 25.9
+     - 24.3, 30.9
+   * - Power at the workload (mW)
+     - 45.7
+     - 45.0
+   * - Sign-off drop VDD / VDD_SW / VSS
+     - 1.44 / 0.65 / 1.39 %
+     - 1.40 / 0.64 / 1.35 %
+   * - Drop at 1.5 mW per SRAM, worst of five offsets (``make ir``, ``make eco-ir``)
+     - 0.97 / 1.40 / 1.03 %
+     - 0.97 / 1.40 / 1.03 %
+
+The ECO touches no port's path. ``make port-budgets`` on the views of
+r22_eco1 passes every port group at SS, and each group's setup and hold slack
+lies within 1.1 ps of release 1.0's in the table of Timing and drop results
+(the tightest, ``mem_rsp_data`` hold, 21.7 ps against 22.4 ps).
+
 Hand-off views
 ==============
 
@@ -677,14 +739,16 @@ Known limits
   the always-on area, 8 inside PD_SW on VDD_SW (two per bank, because an
   always-on spare can't serve the region's logic), and 8 beside ``u_csr``
   and ``u_reg_port``. Those 8 give 16 flops, enough for a new 16-bit
-  register (the DROP_TAG change of 1.1 took 9 flops and its read mux). The
+  register (the DROP_TAG change of 1.1 took 37 flops, 9 of them in ``u_csr``
+  and 7 in each reorder lane, and the read mux). The
   grid also covers the bank arbiters and the queues' pop logic, where the
   worst setup paths are. The 440 cells take about 62 um2, under 1% of the
   cell area.
 * The behaviour with ``test_mode`` high outside scan shift is not specified
   and was not tested.
-* The slice seam check is geometric, and no DRC was run on two stacked
-  slices.
+* Two stacked slices are checked by a supply trace and by the flow's DRC
+  deck on 5 um each side of the seam. The deck on the whole stacked pair did
+  not finish, so its 30 um latch-up rule is judged only within that window.
 
 Timing and drop results
 =======================
