@@ -308,14 +308,6 @@ layout-picture: $(FINAL_DIR)/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(RUN_DIR)/logs/layout_picture.log 2>&1
 
-# Picture of the ECO's layout with its new cells highlighted
-.PHONY: eco-picture
-eco-picture: $(ECO_FINAL)/final.def
-	mkdir -p doc/images
-	DEF_IN=$(ECO_FINAL)/final.def IMAGE_OUT=$(PROJECT_DIR)/doc/images/layout_eco1.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	IMAGE_HIGHLIGHT='eco1* u_csr.drop_tag* g_rob*.u_rob.dropped_slot*' \
-	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(ECO_RUN_DIR)/logs/layout_picture.log 2>&1
 
 # Drop estimate of a placed or routed database: SRAMs at ROB_MW and BANK_MW each, cells at CELL_MW
 # (VDD) and SW_CELL_MW (VDD_SW) spread by area, fed at sign-off's feed points
@@ -426,3 +418,12 @@ $(ECO_FINAL)/final.def: $(ECO_RESULTS)/6_final.def
 eco: $(ECO_FINAL)/final.def
 
 eco-keys:
+
+# Picture of the ECO's layout with its new cells highlighted
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/final.def
+	mkdir -p doc/images
+	DEF_IN=$(ECO_FINAL)/final.def IMAGE_OUT=$(PROJECT_DIR)/doc/images/layout_eco1.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	IMAGE_HIGHLIGHT='eco1* u_csr.drop_tag* g_rob*.u_rob.dropped_slot*' \
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(ECO_RUN_DIR)/logs/layout_picture.log 2>&1
