@@ -138,3 +138,42 @@ new segments.
 VSS 1.03% (as on r22); at the SRAMs' Liberty power VDD 1.92%, VDD_SW 0.80%, VSS 2.16%. ``make
 eco-views`` wrote and opened the hand-off views of r22_eco1 (7,598 cells on VDD_SW and 42,777
 on VDD in the supply netlist).
+
+Worst paths
+-----------
+
+``make worst-paths WORST_SIGNOFF=build/signoff/e03 WORST_DEF=build/eco/final/final.def``, one
+timer session per mode and corner on e03's parasitics; every slack equals e03's. The paths are
+those of release 1.0 (runs/s12_signoff_r22.rst), which the ECO did not touch:
+
+.. code-block:: text
+
+   worst setup, func at SS: slack 31.0 ps      (half: the same path and slack)
+     start     mem_req_ready[1] (arrival 806.2 ps)
+     end       u_banks_on.g_bank[1].u_bank.u_queue.out_entry1[8]$_DFFE_PP_/D
+     levels    11 cells, 4 of them buffers or inverters
+     capture   clock arrival 303.2 ps, setup time 31.6 ps
+     largest stages
+       52.4 ps  u_banks_on._08011_/Y (AO32x1_ASAP7_75t_R)
+       37.9 ps  rebuffer6614/Y (BUFx3_ASAP7_75t_L)
+       35.1 ps  u_banks_on._07983_/Y (OR2x6_ASAP7_75t_L)
+   worst setup, shift at SS: slack 679.3 ps
+     start     u_csr.core_rdata[6]$_DFFE_PP_/QN
+     end       u_reg_port.reg_rdata[6]$_SDFFE_PP0P_/D (3 cells, 193.0 ps)
+   worst hold, func, half and shift at FF: slack 8.0 ps
+     start     g_lane[3].u_lane.skid_addr0[33]$_DFFE_PP_/QN
+     end       g_lane[3].u_lane.queue_row1[197]$_DFFE_PP_/SI (no cell between)
+     capture   clock arrival 183.3 ps against launch 158.6 ps, hold time 7.1 ps
+
+The setup path gained 0.4 ps over 1.0 as the tree's load changed by the 37 new sinks; the
+capture clock still arrives about 50 ps before the port registers' reference pin. What would be
+tried next for margin is as for 1.0: the ready input as the last select of the pop logic (an RTL
+change for a full layout), or the output entries' clock delayed by up to 40 ps together with a
+check of the ready input's hold at FF. The hold path is a scan link between leaf buffers 24.7 ps
+apart at FF; stitching neighbours on one leaf buffer, or a delay cell on the closest SI nets, would
+give it margin. In shift the read data crossing into the register port is the worst setup path,
+with 679 ps to spare. In e03's own timing tables (timing/func/SS and FF, sta.tsv), the worst
+setup slack at SS of an endpoint that the ECO added or changed is +182.3 ps
+(``u_csr.drop_tag[3]``, from the address register), and the worst hold slack at FF +16.6 ps
+(the SI of ``u_csr.core_rdata[7]``, a scan link of 1.0 whose D cone the ECO replaced) and
++18.8 ps on a new flip-flop (a scan link between two of lane 0's captured slot bits).
