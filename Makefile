@@ -68,8 +68,9 @@ ECO_CHECK_SETTINGS = CHECKS=build/eco/checks SOURCE_DIR=$(ECO_SRC) SYNTH_STAGES=
 eco-bench: eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/eco_bench
 
+# The netlist UPF among the views is written from the ECO's final DEF, not the block's
 eco-views: eco
-	$(MAKE) --no-print-directory views RUN=$(ECO_RUN) VIEWS_DIR=$(ECO_VIEWS)
+	$(MAKE) --no-print-directory views RUN=$(ECO_RUN) VIEWS_DIR=$(ECO_VIEWS) FINAL_DEF=build/eco/final/final.def
 
 eco-checks:
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
