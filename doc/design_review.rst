@@ -8,7 +8,7 @@ review, and R2-1 to R2-5 from a second review of the fixed plan. Rows B-1 to
 B-17 are faults that the runs found while the design was built, and T-1 to
 T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
-1.1, and E-1 to E-8 those that its layout script met on the routed layout
+1.1, and E-1 to E-9 those that its layout script and make targets met on the routed layout
 of release 1.0. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
@@ -654,3 +654,15 @@ checks and drop on the ECO's files.
        core reset clears.
      - ``make eco-checks``: reset X check on the ECO's RTL and netlist, every
        control output known from reset on.
+   * - E-9
+     - ``make eco-views`` wrote the netlist UPF of the ECO's hand-off views
+       from the block's final DEF, not the ECO's, and stopped in a build
+       that had not run the block's GDS stage. The ECO's UPF read check and
+       power-aware clamp simulation then read power intent that names the
+       block's cells.
+     - minor
+     - ``make eco-views`` passes the ECO's final DEF (commit 04ffc5b).
+     - ``make eco-views`` in a build with only ``make eco`` run. Its UPF is
+       byte for byte the one that the clean-clone run s13 wrote from the
+       block's DEF, because the ECO adds and removes no cell inside the
+       region and no clamp, so the ECO's UPF check in s13 stands.
