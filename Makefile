@@ -57,10 +57,12 @@ ci:
 	test $$failed -eq 0
 
 # ECO 1 on the block's routed layout: its patched copy, views, own checks and drop, with the
-# same targets as the block's and the ECO's files
+# same targets as the block's and the ECO's files. The checks name the ECO's run, so that the
+# views they read (the supply netlist) are keyed to its database and not written again from
+# the block's.
 ECO_CONFIG := signoff/shimmy_ilv_eco1.toml
 ECO_VIEWS := build/eco/views
-ECO_CHECK_SETTINGS = CHECKS=build/eco/checks SOURCE_DIR=$(ECO_SRC) SYNTH_STAGES=$(ECO_SYNTH)/stages \
+ECO_CHECK_SETTINGS = RUN=$(ECO_RUN) CHECKS=build/eco/checks SOURCE_DIR=$(ECO_SRC) SYNTH_STAGES=$(ECO_SYNTH)/stages \
 	PLACED_DEF=build/eco/final/final.def EQUIVALENCE_NETLIST=build/eco/final/final.def \
 	FINAL_DEF=build/eco/final/final.def VIEWS_DIR=$(ECO_VIEWS) STACK_GDS=build/eco/final/final.gds \
 	FINAL_SPEF=$(ECO_VIEWS)/$(notdir $(FINAL_SPEF))

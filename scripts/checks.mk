@@ -110,6 +110,7 @@ $(POWER_CELLS): scripts/power_cell_models.tcl sim/fakeregfile_128x64.v
 	tclsh scripts/power_cell_models.tcl $@ $(CELL_MODELS) sim/fakeregfile_128x64.v
 
 check-clamp-power: $(POWER_CELLS) $(POWER_NETLIST)
+	python3 scripts/netlist_matches_def.py $(POWER_NETLIST) $(FINAL_DEF)
 	tclsh scripts/power_probes.tcl $(POWER_NETLIST) $(POWER_DIR)/power_probes.svh
 	$(SIMULATE) $(POWER_DIR)/netlist.log clamp_power --top check_clamp_power_tb -initreg random:1 +incdir+$(POWER_DIR) \
 		$(SIM_POWER) $(POWER_NETLIST) tests/cases/check_clamp_power_tb.sv
@@ -331,6 +332,8 @@ check-cases: check-cases-ci $(CELL_SHIMS) $(FINAL_NETLIST) check-scan-shift $(PO
 		$(SIM_COMMON) $(SIM_CELLS) $(CHECKS)/cases/scan_shift.v tests/cases/check_scan_shift_tb.sv,$(CHECKS)/cases/scan_shift.log,bad_scan_shift_tied_input,chains break)
 	sed -f tests/cases/bad_boundary_clamp_inside.sed $(FINAL_DEF) > $(CHECKS)/cases/boundary.def
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/cases/boundary.def $(OPENROAD_CHECK) scripts/check_boundary.tcl,$(CHECKS)/cases/boundary.log,bad_boundary_clamp_inside,always-on cells inside)
+	sed -f tests/cases/bad_netlist_def_renamed_cell.sed $(FINAL_DEF) > $(CHECKS)/cases/netlist_def.def
+	$(call expect_failure,python3 scripts/netlist_matches_def.py $(POWER_NETLIST) $(CHECKS)/cases/netlist_def.def,$(CHECKS)/cases/netlist_def.log,bad_netlist_def_renamed_cell,renamed_)
 	sed -f tests/cases/bad_cells_slvt.sed $(FINAL_DEF) > $(CHECKS)/cases/cells.def
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/cases/cells.def $(OPENROAD_CHECK) scripts/check_cells.tcl,$(CHECKS)/cases/cells.log,bad_cells_slvt,SLVT)
 	sed -f tests/cases/bad_clock_skew_gate_open.sed $(FINAL_DEF) > $(CHECKS)/cases/clock.def
