@@ -8,7 +8,7 @@ review, and R2-1 to R2-5 from a second review of the fixed plan. Rows B-1 to
 B-17 are faults that the runs found while the design was built, and T-1 to
 T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
-1.1, and E-1 to E-9 those that its layout script and make targets met on the routed layout
+1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
 of release 1.0. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
@@ -666,3 +666,22 @@ checks and drop on the ECO's files.
        byte for byte the one that the clean-clone run s13 wrote from the
        block's DEF, because the ECO adds and removes no cell inside the
        region and no clamp, so the ECO's UPF check in s13 stands.
+   * - E-10
+     - ``make eco-checks`` did not name the ECO's run, so the key of the
+       hand-off views pointed at the block's database. The power-aware
+       clamp simulation needs the supply netlist, and make wrote the ECO's
+       again from the block's database before the simulation read it: the
+       check passed on release 1.0's netlist (7,714 always-on flip-flops
+       where the ECO has 7,751), and the ECO's hand-off netlists in that
+       build were the block's.
+     - serious
+     - ``make eco-checks`` names the ECO's run (commit 52bf432). The
+       power-aware check first runs scripts/netlist_matches_def.py, which
+       fails unless the netlist holds exactly the final DEF's cells, fill,
+       tap and decap aside; its bad input renames one cell of the DEF
+       (``make check-cases``).
+     - Found in s13 (clamp power with 7,714 flip-flops) and in e03 before
+       it. With the fix, ``make eco-checks`` on the same layout reports
+       7,751; the netlist check passes on the ECO's supply netlist and fails
+       on the block's against the ECO's DEF. s15 runs the whole
+       ``make signoff`` with the fix.

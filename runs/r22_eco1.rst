@@ -125,8 +125,9 @@ Own checks and drop
 ``make eco-checks`` (the block's own checks on the ECO's files, on the patched copy's sources)
 passed every check: floorplan (utilization 55.8%), pin order (1,519 pins as in
 doc/pin_order.csv), equivalence of the final netlist with the patched RTL (exit 0), reset X on
-the patched RTL and the netlist, clamp simulation, power-aware clamp simulation on the ECO's
-supply netlist, the netlist UPF read, scan shift, boundary (1,072 nets through clamps, no
+the patched RTL and the netlist, clamp simulation, power-aware clamp simulation (which in this
+build ran on release 1.0's supply netlist, not the ECO's: review row E-10, fixed in commit
+52bf432 and run again in s15, runs/s13_signoff_r22_eco1.rst), the netlist UPF read, scan shift, boundary (1,072 nets through clamps, no
 always-on cell inside the region), cells (SLVT 0 of 50,363), clock skew at SS, TT and FF
 (always-on 58, 38 and 29 ps, as on r22), the clamp register's multicycle condition on RTL and
 netlist, and the stacked-slice trace and seam DRC (12,368 seam markers, all also in one slice's
