@@ -594,9 +594,11 @@ The views of release 1.1 are those of r22_eco1 (``make eco-views``, written
 into ``build/eco/views`` with their manifest); ``make views`` still writes
 those of release 1.0 from r22. Both layouts are rebuilt by ``make signoff``
 from one checkout: the design's sources build r22, and the ECO's patches in
-``eco/`` build r22_eco1 on top of it.
+``eco/`` build r22_eco1 on top of it. Take the views of release 1.1 from a
+build of commit 52bf432 or later: before it, ``make eco-checks`` wrote the
+netlists among the ECO's views again from r22's database (review row E-10).
 
-.. list-table:: Release 1.0 (sign-off run s12 on r22) against 1.1 (run e03 on r22_eco1)
+.. list-table:: Release 1.0 (r22) against 1.1 (r22_eco1), both from the clean-clone sign-off run s13
    :header-rows: 1
 
    * - Figure
@@ -749,6 +751,9 @@ Known limits
 * Two stacked slices are checked by a supply trace and by the flow's DRC
   deck on 5 um each side of the seam. The deck on the whole stacked pair did
   not finish, so its 30 um latch-up rule is judged only within that window.
+* Sign-off's DRC deck judges a sample of about a fifth of the die per draw.
+  Ten draws on release 1.1 and five on 1.0 passed, but the share of the die
+  that they cover together was not worked out (Timing and drop results).
 
 Timing and drop results
 =======================
@@ -941,9 +946,12 @@ resistances, reads 10.0 mV (1.44%) on VDD, 4.5 mV (0.65%) on VDD_SW and 9.7 mV (
 The drop in the chip's grid above the bumps comes on top of these figures.
 
 Sign-off found no DRC marker on r22 beyond the 32,585 in rules that stock blocks break too
-(s10 and s12). Its DRC deck runs on a sample of 44 of the die's 216 windows of 10 um (about a
-fifth of the die) per draw. On release 1.0, s10 and s12 each drew one sample, and both drew the
-same default one, so their marker lists are identical.
+(s10, s12 and s13). Its DRC deck runs on a sample of 44 of the die's 216 windows of 10 um
+(about a fifth of the die) per draw, and ``--seed`` draws another sample. On release 1.1 ten
+draws passed (the default draw of s13 and seeds 11 to 19), on release 1.0 five (the default
+draw of s10, s12 and s13 and seeds 11 to 14); none failed (runs/drc_draws.rst). The draws
+overlap, and the share of the die that they cover together was not worked out, so a fault in
+a window that no draw took would still go unseen.
 
 Pin order
 =========

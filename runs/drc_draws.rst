@@ -1,0 +1,125 @@
+DRC draws on the released layouts
+=================================
+
+Sign-off's DRC deck runs on a sample of 44 of the die's 216 windows of 10 um, about a fifth of
+the die, and ``--seed`` draws another sample. Each draw below is one run of
+
+.. code-block:: text
+
+   signoff run CONFIG -j 3 --only drc --seed N --out build/signoff/drc_..._seedN
+
+with its own output folder. A draw passes when the deck finds no marker beyond the rules that
+stock blocks break too; those markers are counted, not judged. The draws overlap, and which
+windows each one took was not worked out, so no figure is given for the share of the die that
+the draws cover together.
+
+Release 1.1 (r22_eco1)
+----------------------
+
+Ten draws, all passed. The default draw is the one of the whole sign-off runs s13 and s14
+(runs/s13_signoff_r22_eco1.rst), which drew the same sample as e03 (32,661 stock markers in
+each). Seeds 11 to 19 ran at commit 32b146a on the ECO layout built by ``make eco`` in a working
+tree of that commit. Its final DEF is byte for byte the DEF of the clean-clone run s13, and its
+GDS differs from s13's only in the dates in its header (KLayout's layout comparison finds the
+two identical).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Markers beyond stock rules
+     - Stock markers (rules)
+     - Time (s)
+   * - default (s13)
+     - PASS
+     - 0
+     - 32,661 (15)
+     - 1,396
+   * - seed 11
+     - PASS
+     - 0
+     - 34,226 (17)
+     - 966
+   * - seed 12
+     - PASS
+     - 0
+     - 31,313 (16)
+     - 987
+   * - seed 13
+     - PASS
+     - 0
+     - 31,675 (16)
+     - 1,055
+   * - seed 14
+     - PASS
+     - 0
+     - 30,719 (17)
+     - 1,058
+   * - seed 15
+     - PASS
+     - 0
+     - 31,416 (15)
+     - 1,078
+   * - seed 16
+     - PASS
+     - 0
+     - 34,425 (17)
+     - 1,027
+   * - seed 17
+     - PASS
+     - 0
+     - 35,154 (17)
+     - 1,083
+   * - seed 18
+     - PASS
+     - 0
+     - 35,772 (16)
+     - 1,192
+   * - seed 19
+     - PASS
+     - 0
+     - 35,541 (14)
+     - 1,150
+
+Release 1.0 (r22)
+-----------------
+
+Five draws, all passed: the default draw of the whole sign-off runs s10 and s12 (the same
+sample, 32,585 stock markers) and of s13, and seeds 11 to 14, which ran in s13's build of r22
+(a clean clone of commit 32b146a, whose final DEF equals r22's). Two further seeds were started
+and stopped to free the cores for the release runs; they are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Markers beyond stock rules
+     - Stock markers (rules)
+     - Time (s)
+   * - default (s10, s12, s13)
+     - PASS
+     - 0
+     - 32,585 (15)
+     - 1,242 (s13)
+   * - seed 11
+     - PASS
+     - 0
+     - 34,149 (16)
+     - 874
+   * - seed 12
+     - PASS
+     - 0
+     - 31,267 (16)
+     - 927
+   * - seed 13
+     - PASS
+     - 0
+     - 32,307 (16)
+     - 1,169
+   * - seed 14
+     - PASS
+     - 0
+     - 30,567 (17)
+     - 1,189
