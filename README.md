@@ -15,28 +15,36 @@ board can power them down in the half-memory configuration. The block is one fla
 
 **Release 1.1 is the current release: release 1.0's layout r22 with ECO 1, the DROP_TAG
 register (address 0x06), as a functional ECO on r22's routed database (layout r22_eco1).**
-RELEASE_STATUS
+Both configurations are signed off. One `make signoff` from a clean clone of commit 32b146a
+(run s13, 179 minutes) printed SIGNOFF PASS for shimmy_ilv (29 checks) and for shimmy_ilv_eco1
+(30 checks), and the project's own checks and both drop analyses passed on both layouts. One of
+the ECO's own checks, the power-aware clamp simulation, had run on release 1.0's supply netlist
+(review row E-10); with the fix (commit 52bf432) `make eco-checks` ran again in s13's build and
+every check passed on the ECO's netlist. The release run of the ECO's configuration (s14,
+`--release`, nothing pending) printed SIGNOFF PASS with 30 checks. A second clean-clone `make signoff`, of commit 52bf432 with the fix (s15), had printed SIGNOFF
+PASS for shimmy_ilv (29 checks) when this was written; runs/s13_signoff_r22_eco1.rst records how
+far it got.
 
 - Release 1.0 stays buildable from the same checkout: rtl/, tb/, sim/, design.json and every
   script that builds r22 are as they were at 1.0 (commit 21eb3e9; the lock holds the sources),
-  and `make signoff` rebuilds r22 and signs it off before the ECO. Its final DEF in S13_RUN equals
-  r22's.
+  and `make signoff` rebuilds r22 and signs it off before the ECO. The clean-clone run s13
+  rebuilt it with the sign-off figures of s12.
 - The ECO's RTL and testbench changes are patches in eco/, which make applies to a copy of the
   sources in build/eco/src. `make eco` synthesizes the copy, and flow/functional_eco.tcl copies
   the changed registers' cones into r22's routed database (runs/r22_eco1.rst).
-- ECO 1's frozen figures (e03): 212 cells added (37 scan flip-flops, 174 gates, one hold
+- ECO 1's frozen figures (e03 and s13): 212 cells added (37 scan flip-flops, 174 gates, one hold
   buffer; the goal is at most 422, twice the 211 cells of the patched cones as synthesized), 33
   removed, 0 resized, 0 moved, 498 nets rerouted. Ports, pins, pin order, outline and the clock
   tree (but for the 37 new sinks) are unchanged; sign-off's frozen check passes.
 
-The figures below come from the whole sign-off run e03 on r22_eco1 (built in the working tree at
-commit e8b9d25's layout script, the same ECO layout that S13_RUN rebuilt), from `make eco-checks`
-and `make eco-ir` on r22_eco1, and, for release 1.0, from s12 on r22. runs/ holds the record of
-each run.
+The figures below come from the clean-clone run s13 (commit 32b146a): its whole sign-off of
+r22_eco1, whose figures equal those that e03 recorded, its `make eco-checks` and `make eco-ir`,
+and for release 1.0 its sign-off of r22, whose figures equal s12's. runs/ holds the record of
+each run (runs/s13_signoff_r22_eco1.rst, runs/r22_eco1.rst, runs/drc_draws.rst).
 
 ## Targets and results
 
-| target | specification | release 1.1 (e03 on r22_eco1 unless named) | release 1.0 (s12 on r22) |
+| target | specification | release 1.1 (s13 on r22_eco1 unless named) | release 1.0 (s13 and s12 on r22) |
 |---|---|---|---|
 | core clock, SS, 5% OCV, 30 ps setup uncertainty | 909 ps, slack at least 0 | setup +31.0 ps (func and half), +679.3 ps in shift | +30.6 ps, +678.6 ps |
 | hold, 10 ps uncertainty, every corner | slack at least 0 | +8.0 ps at FF | +8.0 ps |
@@ -50,11 +58,11 @@ each run.
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, bump straps on M9 | same |
 | SLVT share | at most 28% | 0% | 0% |
 | static IR drop at 1.25 times the strided workload's power, 1.5 mW per SRAM | at most 3% on each rail (2.4% at the workload's power) | own check at 1.5 mW per SRAM, worst of five row offsets: VDD 0.97%, VDD_SW 1.40%, VSS 1.03%; sign-off at the workload's power: 1.40%, 0.64%, 1.35% | 0.97%, 1.40%, 1.03%; 1.44%, 0.65%, 1.39% |
-| clamp simulation, region outputs unknown | no always-on output unknown | pass, also power-aware on the netlist with supplies | pass |
+| clamp simulation, region outputs unknown | no always-on output unknown | pass, also power-aware on the ECO's netlist with supplies (`make eco-checks` in s13's build at 96cb0e2) | pass |
 | scan | full scan | 16 chains of 42 to 712 flops (9,223 scan flops), all shift clean | 42 to 698 (9,186) |
 | MBIST | all twelve SRAMs | bench run bist_fault passes on RTL and both netlists | same |
 | clock pin slew at TT, port register skew | 60 ps, 45.45 ps | 30.9 ps, 24.3 ps | 25.9 ps, 24.2 ps |
-| DRC, LVS, router | no error beyond a stock block's | DRC_RESULT; LVS pass, 0 router violations | 0 markers beyond stock rules on the default draw (s10, s12 drew the same sample) |
+| DRC, LVS, router | no error beyond a stock block's | 0 markers beyond stock rules in each of ten draws (default and seeds 11 to 19); LVS pass, 0 router violations | 0 markers beyond stock rules in each of five draws (default and seeds 11 to 14) |
 | testbench | coverage and mutants | 100% lines, 100% branches, all mutants and control mutants caught (default draw); three survivors of two further draws listed | 100%, 100%, all caught |
 | power, workload at 909 ps | | 45.0 mW, 20.2 mW of it in the SRAMs' Liberty power (estimate, typical view) | 45.7 mW, 20.8 mW |
 
@@ -63,7 +71,10 @@ The drop bar is the specification's 3% at 1.25 times the strided workload's powe
 workload's power, which is the figure that sign-off and `make ir` measure against.
 
 Sign-off's DRC deck runs on a sample of 44 of the die's 216 windows of 10 um (about a fifth of
-the die) per draw. DRC_DRAWS
+the die) per draw, and `--seed` draws another. On release 1.1 ten draws passed (the default draw
+of s13 and seeds 11 to 19), on release 1.0 five (the default draw of s10, s12 and s13 and seeds
+11 to 14), and none failed. The draws overlap, and the share of the die that they cover
+together was not worked out (runs/drc_draws.rst).
 
 Paths that touch the register files rest on their typical-only timing view with a 10% derate,
 and their power on the kit's stand-in Liberty figures: both are estimates. The worst setup path
@@ -101,8 +112,10 @@ the paths and what would be tried next).
   rule is judged only within that window.
 - No ATPG was run. The functional ports with `test_mode` high outside shift are left free by the
   specification and have no bench run (the bench has its limit of twelve runs).
-- A whole sign-off run takes about 55 minutes, most of it the timing exception audit; `make
-  signoff` runs two of them.
+- Sign-off's DRC deck judges about a fifth of the die per draw; ten draws on 1.1 and five on
+  1.0 passed, but which share of the die they cover together was not worked out.
+- A whole sign-off run takes 50 to 60 minutes, most of it the timing exception audit; `make
+  signoff` runs two of them, and took 179 minutes from a clean clone in s13.
 
 ## Building and testing
 
