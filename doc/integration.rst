@@ -752,7 +752,7 @@ Known limits
   deck on 5 um each side of the seam. The deck on the whole stacked pair did
   not finish, so its 30 um latch-up rule is judged only within that window.
 * Sign-off's DRC deck judges a sample of about a fifth of the die per draw.
-  Ten draws on release 1.1 and five on 1.0 passed, but the share of the die
+  Twelve draws on release 1.1 and ten on 1.0 passed, but the share of the die
   that they cover together was not worked out (Timing and drop results).
 
 Timing and drop results
@@ -947,9 +947,9 @@ The drop in the chip's grid above the bumps comes on top of these figures.
 
 Sign-off found no DRC marker on r22 beyond the 32,585 in rules that stock blocks break too
 (s10, s12 and s13). Its DRC deck runs on a sample of 44 of the die's 216 windows of 10 um
-(about a fifth of the die) per draw, and ``--seed`` draws another sample. On release 1.1 ten
-draws passed (the default draw of s13 and seeds 11 to 19), on release 1.0 five (the default
-draw of s10, s12 and s13 and seeds 11 to 14); none failed (runs/drc_draws.rst). The draws
+(about a fifth of the die) per draw, and ``--seed`` draws another sample. On release 1.1
+twelve draws passed (the default draw of s13 and seeds 11 to 21), on release 1.0 ten (the
+default draw of s10, s12 and s13 and seeds 11 to 19); none failed (runs/drc_draws.rst). The draws
 overlap, and the share of the die that they cover together was not worked out, so a fault in
 a window that no draw took would still go unseen.
 

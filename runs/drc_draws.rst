@@ -16,10 +16,10 @@ the draws cover together.
 Release 1.1 (r22_eco1)
 ----------------------
 
-Ten draws, all passed. The default draw is the one of the whole sign-off runs s13 and s14
+Twelve draws, all passed. The default draw is the one of the whole sign-off runs s13 and s14
 (runs/s13_signoff_r22_eco1.rst), which drew the same sample as e03 (32,661 stock markers in
-each). Seeds 11 to 19 ran at commit 32b146a on the ECO layout built by ``make eco`` in a working
-tree of that commit. Its final DEF is byte for byte the DEF of the clean-clone run s13, and its
+each). Seeds 11 to 21 ran on the ECO layout built by ``make eco`` in a working tree of commit
+32b146a (seeds 20 and 21 later, at later commits that change no layout script). Its final DEF is byte for byte the DEF of the clean-clone run s13, and its
 GDS differs from s13's only in the dates in its header (KLayout's layout comparison finds the
 two identical).
 
@@ -81,14 +81,25 @@ two identical).
      - 0
      - 35,541 (14)
      - 1,150
+   * - seed 20
+     - PASS
+     - 0
+     - 33,895 (17)
+     - 1,166
+   * - seed 21
+     - PASS
+     - 0
+     - 30,487 (17)
+     - 1,170
 
 Release 1.0 (r22)
 -----------------
 
-Five draws, all passed: the default draw of the whole sign-off runs s10 and s12 (the same
-sample, 32,585 stock markers) and of s13, and seeds 11 to 14, which ran in s13's build of r22
-(a clean clone of commit 32b146a, whose final DEF equals r22's). Two further seeds were started
-and stopped to free the cores for the release runs; they are not counted.
+Ten draws, all passed: the default draw of the whole sign-off runs s10 and s12 (the same
+sample, 32,585 stock markers) and of s13, and seeds 11 to 19, which ran in s13's build of r22
+(a clean clone of commit 32b146a, whose final DEF is byte for byte that of a second build of the
+same commit). Seeds 15 and 16 ran one after the other at three threads, seeds 17 to 19 side by
+side at two threads each, so their times are longer.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +134,28 @@ and stopped to free the cores for the release runs; they are not counted.
      - 0
      - 30,567 (17)
      - 1,189
+   * - seed 15
+     - PASS
+     - 0
+     - 31,225 (15)
+     - 1,262
+   * - seed 16
+     - PASS
+     - 0
+     - 34,357 (17)
+     - 1,063
+   * - seed 17
+     - PASS
+     - 0
+     - 35,109 (17)
+     - 1,530
+   * - seed 18
+     - PASS
+     - 0
+     - 35,667 (16)
+     - 1,647
+   * - seed 19
+     - PASS
+     - 0
+     - 35,461 (14)
+     - 1,746

@@ -21,9 +21,9 @@ Both configurations are signed off. One `make signoff` from a clean clone of com
 the ECO's own checks, the power-aware clamp simulation, had run on release 1.0's supply netlist
 (review row E-10); with the fix (commit 52bf432) `make eco-checks` ran again in s13's build and
 every check passed on the ECO's netlist. The release run of the ECO's configuration (s14,
-`--release`, nothing pending) printed SIGNOFF PASS with 30 checks. A second clean-clone `make signoff`, of commit 52bf432 with the fix (s15), had printed SIGNOFF
-PASS for shimmy_ilv (29 checks) when this was written; runs/s13_signoff_r22_eco1.rst records how
-far it got.
+`--release`, nothing pending) printed SIGNOFF PASS with 30 checks. A second clean-clone `make
+signoff`, of commit 52bf432 with the fix (s15), had printed SIGNOFF PASS for shimmy_ilv (29
+checks) when this was written; runs/s13_signoff_r22_eco1.rst records how far it got.
 
 - Release 1.0 stays buildable from the same checkout: rtl/, tb/, sim/, design.json and every
   script that builds r22 are as they were at 1.0 (commit 21eb3e9; the lock holds the sources),
@@ -62,7 +62,7 @@ each run (runs/s13_signoff_r22_eco1.rst, runs/r22_eco1.rst, runs/drc_draws.rst).
 | scan | full scan | 16 chains of 42 to 712 flops (9,223 scan flops), all shift clean | 42 to 698 (9,186) |
 | MBIST | all twelve SRAMs | bench run bist_fault passes on RTL and both netlists | same |
 | clock pin slew at TT, port register skew | 60 ps, 45.45 ps | 30.9 ps, 24.3 ps | 25.9 ps, 24.2 ps |
-| DRC, LVS, router | no error beyond a stock block's | 0 markers beyond stock rules in each of ten draws (default and seeds 11 to 19); LVS pass, 0 router violations | 0 markers beyond stock rules in each of five draws (default and seeds 11 to 14) |
+| DRC, LVS, router | no error beyond a stock block's | 0 markers beyond stock rules in each of twelve draws (default and seeds 11 to 21); LVS pass, 0 router violations | 0 markers beyond stock rules in each of ten draws (default and seeds 11 to 19) |
 | testbench | coverage and mutants | 100% lines, 100% branches, all mutants and control mutants caught (default draw); three survivors of two further draws listed | 100%, 100%, all caught |
 | power, workload at 909 ps | | 45.0 mW, 20.2 mW of it in the SRAMs' Liberty power (estimate, typical view) | 45.7 mW, 20.8 mW |
 
@@ -71,9 +71,9 @@ The drop bar is the specification's 3% at 1.25 times the strided workload's powe
 workload's power, which is the figure that sign-off and `make ir` measure against.
 
 Sign-off's DRC deck runs on a sample of 44 of the die's 216 windows of 10 um (about a fifth of
-the die) per draw, and `--seed` draws another. On release 1.1 ten draws passed (the default draw
-of s13 and seeds 11 to 19), on release 1.0 five (the default draw of s10, s12 and s13 and seeds
-11 to 14), and none failed. The draws overlap, and the share of the die that they cover
+the die) per draw, and `--seed` draws another. On release 1.1 twelve draws passed (the default
+draw of s13 and seeds 11 to 21), on release 1.0 ten (the default draw of s10, s12 and s13 and
+seeds 11 to 19), and none failed. The draws overlap, and the share of the die that they cover
 together was not worked out (runs/drc_draws.rst).
 
 Paths that touch the register files rest on their typical-only timing view with a 10% derate,
@@ -112,7 +112,7 @@ the paths and what would be tried next).
   rule is judged only within that window.
 - No ATPG was run. The functional ports with `test_mode` high outside shift are left free by the
   specification and have no bench run (the bench has its limit of twelve runs).
-- Sign-off's DRC deck judges about a fifth of the die per draw; ten draws on 1.1 and five on
+- Sign-off's DRC deck judges about a fifth of the die per draw; twelve draws on 1.1 and ten on
   1.0 passed, but which share of the die they cover together was not worked out.
 - A whole sign-off run takes 50 to 60 minutes, most of it the timing exception audit; `make
   signoff` runs two of them, and took 179 minutes from a clean clone in s13.
