@@ -106,7 +106,10 @@ from the ECO's database, and printed among the rest:
         eight banks (64 through channels 4 to 7), ...
 
 Run by hand, scripts/netlist_matches_def.py fails on the block's supply netlist against the
-ECO's DEF (212 cells missing, 33 not in the layout). The two netlists that the rerun wrote are
+ECO's DEF (212 cells missing, 33 not in the layout), and ``make check-cases`` at commit f87a23a
+in s13's build (block layout, 31 minutes) saw all 24 bad inputs fail as they must, the new one
+among them (``PASS bad_netlist_def_renamed_cell: FAIL netlist_def: ... 1 cells missing``). The
+two netlists that the rerun wrote are
 byte for byte those that ``make eco-views`` wrote and checked in a working tree at commit
 04ffc5b from the same ECO layout. e03's ECO checks in runs/r22_eco1.rst had the same fault.
 
