@@ -133,5 +133,12 @@ with four threads for the layout, sign-off and checks: 8 passed, 0 failed, 14.6 
 the ECO's bench among them.
 
 s15: ``make signoff`` in a fresh clone of commit 52bf432 with ``build/`` empty, started at 13:07
-to run the whole release with the fix of E-10. When this record was written it had printed ``SIGNOFF PASS shimmy_ilv: 29 passed``
-and was running the block's own checks.
+to run the whole release with the fix of E-10. In one invocation it printed ``SIGNOFF PASS shimmy_ilv: 29 passed`` and
+``SIGNOFF PASS shimmy_ilv_eco1: 30 passed`` with s13's figures (setup +31.0 ps, hold +8.0 ps,
+44.952 mW, 498 nets rerouted on the ECO); the block's own checks and both of its drop analyses
+passed with s13's lines; and ``make eco-checks`` passed all of its checks on the ECO's files,
+among them ``PASS netlist_def: the 50375 cells of build/eco/views/shimmy_ilv_pg.v are those of
+build/eco/final/final.def`` and the power-aware clamp simulation with 7,751 always-on flip-flops.
+``make eco-ir`` gave s13's figures (0.97 / 1.40 / 1.03% at 1.5 mW per SRAM, 1.92 / 0.80 /
+2.16% at the SRAMs' Liberty power). ``make signoff: 0 steps failed``, exit 0, 184 minutes
+(13:07 to 16:11).

@@ -22,8 +22,10 @@ the ECO's own checks, the power-aware clamp simulation, had run on release 1.0's
 (review row E-10); with the fix (commit 52bf432) `make eco-checks` ran again in s13's build and
 every check passed on the ECO's netlist. The release run of the ECO's configuration (s14,
 `--release`, nothing pending) printed SIGNOFF PASS with 30 checks. A second clean-clone `make
-signoff`, of commit 52bf432 with the fix (s15), had printed SIGNOFF PASS for shimmy_ilv (29
-checks) when this was written; runs/s13_signoff_r22_eco1.rst records how far it got.
+signoff`, of commit 52bf432 with the fix (s15), printed SIGNOFF PASS for both configurations
+with s13's figures, and every own check passed on both layouts, the ECO's power-aware clamp
+simulation on the ECO's supply netlist among them. Both drop analyses passed on both; `make
+signoff` exited 0 after 184 minutes (runs/s13_signoff_r22_eco1.rst).
 
 - Release 1.0 stays buildable from the same checkout: rtl/, tb/, sim/, design.json and every
   script that builds r22 are as they were at 1.0 (commit 21eb3e9; the lock holds the sources),
