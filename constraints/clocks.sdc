@@ -38,7 +38,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Core to register port: acknowledge, busy and restart pass synchronizers and the read data is
 # held while the acknowledge is high. One core period keeps these wires short.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # No hold check across the asynchronous boundary, since the bound above replaces it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

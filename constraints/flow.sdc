@@ -1,7 +1,9 @@
 # Layout's constraints: the functional mode with scan_en left free, so that placement and
 # repair also see the shift paths and fix their hold. Sign-off holds scan_en in each mode.
 
-set core_period 909
+# The functional period: 909 ps unless a speed grade's file has set it
+if {![info exists functional_period]} { set functional_period 909 }
+set core_period $functional_period
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.sdc]
 
@@ -13,7 +15,7 @@ source [file join $constraints functional_ports.sdc]
 
 # Resets keep the functional modes' one-period bounds. Their removal checks stay, because in
 # test mode the tester drives both resets on its clock edges, with no minimum delay.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 set_input_delay {*}$register_side -min 0 [get_ports reg_rst_n]

@@ -1,6 +1,8 @@
 # Functional mode with eight banks, core clock at 1.1 GHz
 
-set core_period 909
+# The functional period: 909 ps unless a speed grade's file has set it
+if {![info exists functional_period]} { set functional_period 909 }
+set core_period $functional_period
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.sdc]
 

@@ -30,7 +30,7 @@ set_output_delay {*}$register_side -min 0 $register_outputs
 
 # The scan ports carry no data in the functional modes, so they get a bound of one core
 # period instead of a tester's budget.
-set_max_delay 909 -from [get_ports scan_in*]
+set_max_delay $functional_period -from [get_ports scan_in*]
 
 # The scan outputs likewise get a bound of one core period instead of a budget.
-set_max_delay 909 -to [get_ports scan_out*]
+set_max_delay $functional_period -to [get_ports scan_out*]

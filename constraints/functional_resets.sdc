@@ -2,7 +2,7 @@
 
 # rst_n asserts through the synchronizer's set and clear pins and gates the handshakes at once,
 # at any time, so it is bounded to one core period from the port instead of a budget.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 
 # No hold check from the asynchronous core reset, since the bound above replaces it.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,7 @@
 # Scan shift at 100 MHz on both clocks
 
+# The functional period bounds the crossings: 909 ps unless a speed grade's file has set it
+if {![info exists functional_period]} { set functional_period 909 }
 set core_period 10000
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.sdc]

@@ -1,7 +1,9 @@
 # Functional mode for the block's timing views: no driving cells on the inputs, because the
 # parent's own drivers take their place in its timing
 
-set core_period 909
+# The functional period: 909 ps unless a speed grade's file has set it
+if {![info exists functional_period]} { set functional_period 909 }
+set core_period $functional_period
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.sdc]
 

@@ -1,0 +1,3 @@
+# 1.2 GHz grade: the block's half constraints at a functional period of 833 ps
+set functional_period 833
+source [file join [file dirname [info script]] .. half.sdc]
