@@ -40,7 +40,7 @@ mkdir -p "$work/in"
 # Libraries of the synthesis run, slow corner
 lib_dir=$platform/lib/NLDM
 libs=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
     libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
     libs+=("$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")

@@ -10,6 +10,7 @@ set -o pipefail
 netlist=$1
 out=$2
 threads=${SIM_THREADS:-4}
+period="+period_ns=${PERIOD_NS:-0.909}"
 mkdir -p "$out"
 rm -f "$out/workload.vcd" "$out/window.txt"
 
@@ -30,7 +31,7 @@ rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[
 
 # Window of the workload, from the RTL. The netlist is cycle for cycle the same, so its
 # window lies at the same times.
-poppy sim --threads "$threads" --top shimmy_ilv_tb +test=workload $bench \
+poppy sim --threads "$threads" --top shimmy_ilv_tb +test=workload "$period" $bench \
     $(printf -- '-v %s ' $cells) $rtl "$source_dir/tb/shimmy_ilv_tb.sv" > "$out/rtl.log" 2>&1 \
     || fail "the workload failed on the RTL (see $out/rtl.log)"
 start=$(awk '/^FIGURE window_start_ns/ {print $3}' "$out/rtl.log")
@@ -52,7 +53,7 @@ module workload_dump;
 endmodule
 EOF
 tclsh scripts/cell_shims.tcl "$out/cell_shims.v" $cells > /dev/null || fail "no cell shims"
-poppy sim --threads "$threads" -nospecify +notimingchecks --top workload_dump +test=workload $bench \
+poppy sim --threads "$threads" -nospecify +notimingchecks --top workload_dump +test=workload "$period" $bench \
     $(printf -- '-v %s ' $cells $models/empty.v "$out/cell_shims.v") "$netlist" "$source_dir/tb/shimmy_ilv_tb.sv" \
     "$out/workload_dump.sv" > "$out/netlist.log" 2>&1 \
     || fail "the workload failed on the netlist (see $out/netlist.log)"

@@ -6,8 +6,9 @@ set lib_dir $platform/lib/NLDM
 file mkdir $out_dir
 set_thread_count $::env(SYNTH_THREADS)
 
-# Libraries: RVT, then LVT, at SS; the register file last, since the first file sets the units
-foreach vt {RVT LVT} {
+# Libraries at SS, RVT first unless the run names others; the register file last, since the
+# first file sets the units
+foreach vt $::env(SYNTH_VT) {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
@@ -17,8 +18,9 @@ foreach vt {RVT LVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt $::env(SYNTH_VT) {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 # Cells barred in layout, plus DFFHQx4, which has no scan twin
@@ -38,7 +40,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A grade's constraints source the block's from the folder above their own
+read_sdc -read_dir /opt/signoff -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Kit cells placed in the RTL stay as they are: clamps, the region's clock gate and the reset
 # synchronizers. The clamp on a tied scan output would otherwise go as constant.

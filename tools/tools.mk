@@ -23,13 +23,19 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# A speed grade reads its own design description (its patched copy) and constraints folder
+DESIGN_JSON ?= design.json
+CONSTRAINTS ?= constraints
+GRADE ?=
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
-CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc))
+CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc) $(wildcard $(CONSTRAINTS)/*.sdc))
+# Synthesis libraries by threshold voltage; a grade may add SLVT
+SYNTH_VT ?= RVT LVT
 # Layout scripts that each keyed stage reads
-FLOORPLAN_FILES := flow/config.mk flow/register_file_lef.tcl flow/voltage_area.tcl flow/floorplan.tcl \
+FLOORPLAN_FILES := flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk) flow/register_file_lef.tcl flow/voltage_area.tcl flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/supply.tcl flow/grid_checks.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/region_cells.tcl flow/supply.tcl
 CTS_FILES := flow/cts_setup.tcl flow/register_file_clock.tcl flow/cts_repair.tcl flow/region_cells.tcl flow/supply.tcl
@@ -49,7 +55,8 @@ CTS_ARGS := -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIS
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	FLOW_DIR=$(LAYOUT_DIR) \
-	CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints \
+	CONSTRAINTS_DIR=$(PROJECT_DIR)/$(CONSTRAINTS) \
+	SHIMMY_GRADE=$(GRADE) \
 	WORK_HOME=$(RUN_DIR) \
 	RESULTS_DIR=$(RESULTS) \
 	LOG_DIR=$(RUN_DIR)/logs \
@@ -70,13 +77,13 @@ endef
 
 # Synthesis
 $(KEYS)/synth.key: flow-keys
-	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINT_FILES),$(RTL_FILES) $(SYNTH_PARAMETERS) $(shell $(GATESYN) --version))
+	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINT_FILES),$(RTL_FILES) $(SYNTH_PARAMETERS) $(if $(GRADE),$(CONSTRAINTS) $(SYNTH_VT)) $(shell $(GATESYN) --version))
 
 $(RUN_DIR)/synth/shimmy_ilv.v: $(KEYS)/synth.key
 	mkdir -p $(RUN_DIR)/synth
 	SYNTH_OUT=$(RUN_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_SDC=$(PROJECT_DIR)/$(CONSTRAINTS)/flow.sdc SYNTH_SDC_DIR=$(PROJECT_DIR)/constraints \
 	$(GATESYN) tools/synth.tcl > $(RUN_DIR)/synth/synth.log 2>&1
 
 synth: $(RUN_DIR)/synth/shimmy_ilv.v
@@ -89,7 +96,7 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_*
 	cp $(RUN_DIR)/synth/shimmy_ilv.v $(RESULTS)/1_2_yosys.v
-	echo "source $(PROJECT_DIR)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(PROJECT_DIR)/$(CONSTRAINTS)/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
 	mkdir -p $(RUN_DIR)/objects
 	tclsh $(LAYOUT_DIR)/register_file_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 		$(RUN_DIR)/objects/fakeregfile_128x64.lef
@@ -137,7 +144,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
 # Final database, DEF and netlist, written before extraction; the files sign-off reads
-FINAL_DIR := $(PROJECT_DIR)/build/final
+FINAL_DIR ?= $(PROJECT_DIR)/build/final
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
@@ -171,14 +178,18 @@ IR_SOURCE_DIR ?= .
 # RAM_MW=liberty: each SRAM at its Liberty power, as sign-off counts it
 BUMP_DIR = $(IR_DIR)/sram_$(RAM_MW)
 RAM_MW ?= 1.5
+# A speed grade takes its own clock period for the workload and the cells' power
+IR_PERIOD_NS ?= 0.909
 
 $(IR_DIR)/workload.vcd: $(IR_RESULTS)/6_final.def tools/ir_workload.sh
-	PLATFORM_DIR=$(PLATFORM_DIR) SIM_THREADS=4 SOURCE_DIR=$(IR_SOURCE_DIR) tools/ir_workload.sh $(IR_RESULTS)/6_final.v $(IR_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SIM_THREADS=4 SOURCE_DIR=$(IR_SOURCE_DIR) PERIOD_NS=$(IR_PERIOD_NS) \
+	tools/ir_workload.sh $(IR_RESULTS)/6_final.v $(IR_DIR)
 
 .PHONY: ir
 ir: $(IR_DIR)/workload.vcd
 	@status=0; mkdir -p $(BUMP_DIR); \
 	DB_IN=$(IR_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) BUMP_DIR=$(BUMP_DIR) RAM_MW=$(RAM_MW) \
+	CLOCK_PERIOD_NS=$(IR_PERIOD_NS) \
 	ACTIVITY_FILE=$< ACTIVITY_SCOPE=workload_dump/tb/dut \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/bumps.tcl > $(BUMP_DIR)/bumps.log 2>&1 \
 		|| status=1; \
@@ -233,12 +244,12 @@ $(VIEW_SPEF): $(VIEW_WORK)/source.key flow/view_spef.tcl
 $(VIEWS_DIR)/shimmy_ilv_%.lib: $(VIEW_SPEF) flow/view_liberty.tcl flow/view_libraries.tcl \
 		$(CONSTRAINT_FILES)
 	$(VIEW_SESSION) VIEW_CORNER=$* VIEW_PROCESS=$(call corner_process,$*) SPEF_IN=$< \
-	VIEW_SDC=$(PROJECT_DIR)/constraints/views.sdc LIBERTY_OUT=$@ \
+	VIEW_SDC=$(PROJECT_DIR)/$(CONSTRAINTS)/views.sdc LIBERTY_OUT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/view_liberty.tcl > $(VIEW_WORK)/logs/liberty_$*.log 2>&1
 
 $(VIEWS_DIR)/shimmy_ilv_%.sdc: $(VIEW_SPEF) flow/view_sdc.tcl flow/view_libraries.tcl \
 		$(CONSTRAINT_FILES)
-	$(VIEW_SESSION) SPEF_IN=$< MODE_SDC=$(PROJECT_DIR)/constraints/$*.sdc SDC_OUT=$@ \
+	$(VIEW_SESSION) SPEF_IN=$< MODE_SDC=$(PROJECT_DIR)/$(CONSTRAINTS)/$*.sdc SDC_OUT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/view_sdc.tcl > $(VIEW_WORK)/logs/sdc_$*.log 2>&1
 
 $(VIEWS_DIR)/shimmy_ilv.lef: $(VIEW_WORK)/source.key flow/view_lef.tcl
@@ -283,8 +294,8 @@ views: $(VIEWS_DIR)/MANIFEST.txt
 flow-keys:
 
 # Placed timing in each sign-off mode
-$(RUN_DIR)/reports/timing_%.txt: $(RESULTS)/3_place.def constraints/%.sdc
-	DB_IN=$(RESULTS)/3_place.odb MODE_SDC=$(PROJECT_DIR)/constraints/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+$(RUN_DIR)/reports/timing_%.txt: $(RESULTS)/3_place.def $(CONSTRAINTS)/%.sdc
+	DB_IN=$(RESULTS)/3_place.odb MODE_SDC=$(PROJECT_DIR)/$(CONSTRAINTS)/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/timing_report.tcl > $@ 2>&1
 
 .PHONY: place-timing
@@ -376,7 +387,7 @@ $(ECO_SYNTH)/shimmy_ilv.v: $(ECO_KEYS)/synth.key
 	mkdir -p $(ECO_SYNTH)
 	SYNTH_OUT=$(ECO_SYNTH) SYNTH_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_PARAMETERS="" \
-	SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc \
+	SYNTH_SDC=$(PROJECT_DIR)/constraints/flow.sdc SYNTH_SDC_DIR=$(PROJECT_DIR)/constraints SYNTH_VT="$(SYNTH_VT)" \
 	$(GATESYN) tools/synth.tcl > $(ECO_SYNTH)/synth.log 2>&1
 
 eco-synth: $(ECO_SYNTH)/shimmy_ilv.v
