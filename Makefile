@@ -80,6 +80,46 @@ eco-checks:
 eco-ir: eco
 	$(MAKE) --no-print-directory ir IR_RESULTS=$(ECO_RESULTS) IR_DIR=$(ECO_RUN_DIR)/ir IR_SOURCE_DIR=$(ECO_SRC)
 
+# The 1.2 GHz grade: release 1.1's function (the ECO's patches on a copy of the sources) in a new
+# layout of its own, with the grade's constraints folder and layout settings (flow/grade_1200.mk)
+GRADE_CONFIG := signoff/shimmy_ilv_1200.toml
+GRADE_RUN ?= g1200
+GRADE_DIR := build/grade_1200
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_SETTINGS = GRADE=1200 RUN=$(GRADE_RUN) DESIGN_JSON=$(GRADE_SRC)/design.json CONSTRAINTS=constraints/grade_1200 \
+	FINAL_DIR=$(CURDIR)/$(GRADE_DIR)/final VIEWS_DIR=$(CURDIR)/$(GRADE_DIR)/views
+GRADE_CHECK_SETTINGS = $(GRADE_SETTINGS) CHECKS=$(GRADE_DIR)/checks SOURCE_DIR=$(GRADE_SRC) \
+	SYNTH_STAGES=build/flow/$(GRADE_RUN)/synth/stages FINAL_DEF=$(GRADE_DIR)/final/final.def \
+	STACK_GDS=$(GRADE_DIR)/final/final.gds FINAL_SPEF=$(GRADE_DIR)/views/$(notdir $(FINAL_SPEF))
+
+.PHONY: grade-source grade-bench grade-place grade-early grade grade-views grade-checks grade-ir
+
+grade-source:
+	python3 scripts/eco_source.py --out $(GRADE_SRC) --clock-period-ns 0.833 \
+		--flow-sdc constraints/grade_1200/func.sdc $(ECO_PATCHES)
+
+grade-bench: grade-source
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/grade_bench
+
+grade-place: grade-source
+	$(MAKE) --no-print-directory place $(GRADE_SETTINGS)
+
+grade-early: grade-place
+	$(MAKE) --no-print-directory early $(GRADE_SETTINGS) CONFIG=$(GRADE_CONFIG) OUT=$(OUT)/grade
+
+grade: grade-source
+	$(MAKE) --no-print-directory gds $(GRADE_SETTINGS)
+
+grade-views: grade
+	$(MAKE) --no-print-directory views $(GRADE_SETTINGS)
+
+grade-checks: grade-source
+	$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS)
+
+grade-ir: grade
+	$(MAKE) --no-print-directory ir $(GRADE_SETTINGS) IR_SOURCE_DIR=$(GRADE_SRC) IR_PERIOD_NS=0.833 \
+		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
+
 # Whole flow to GDS and the hand-off views, then sign-off and the project's own checks: the
 # block's configuration first, then the ECO's on the block's routed layout. Every step runs, and
 # the target fails if any failed.

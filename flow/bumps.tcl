@@ -14,7 +14,7 @@
 # The layout and the typical corner's cells
 set platform $::env(PLATFORM_DIR)
 foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*] 0]
   }
 }
@@ -36,10 +36,11 @@ set slices 16
 set supply_volts 0.70
 
 # The specification takes 1.5 mW for each SRAM and allows 3% at 1.25 times the workload's
-# power, which is 2.4% at the workload's own power. RAM_MW sets another figure for a trial,
+# power, which is 2.4% at the workload's own power. A speed grade scales the SRAMs' figure with
+# its clock (RAM_MW=1.64 at 1.2 GHz). RAM_MW sets another figure for a trial,
 # and RAM_MW=liberty takes each SRAM's Liberty power at the workload's activity, as sign-off does.
 set ram_mw [expr {[info exists ::env(RAM_MW)] ? $::env(RAM_MW) : 1.5}]
-set ram_label [expr {$ram_mw == "liberty" ? "at their Liberty power" : "[format %.1f $ram_mw] mW"}]
+set ram_label [expr {$ram_mw == "liberty" ? "at their Liberty power" : "[format %g $ram_mw] mW"}]
 set drop_limit_pct 2.4
 set bump_dir [expr {[info exists ::env(BUMP_DIR)] ? $::env(BUMP_DIR) : "build/pdn"}]
 file mkdir $bump_dir
@@ -53,7 +54,8 @@ file mkdir $bump_dir
 # weakly than banks 0 to 3, so every cell on VDD_SW is scaled to the power of
 # banks 0 to 3, because the strided workload spreads evenly over all eight
 # banks. Only cells named after their hierarchy give that ratio.
-create_clock -name clk -period 909 [get_ports clk]
+set clock_period_ns [expr {[info exists ::env(CLOCK_PERIOD_NS)] ? $::env(CLOCK_PERIOD_NS) : 0.909}]
+create_clock -name clk -period [expr {$clock_period_ns * 1000.0}] [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]

@@ -78,3 +78,8 @@ export GND_NETS_VOLTAGES =
 
 # Stage outputs are kept for sign-off's early check and for pictures
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+
+# A speed grade changes only the settings in its own file
+ifneq ($(SHIMMY_GRADE),)
+include $(FLOW_DIR)/grade_$(SHIMMY_GRADE).mk
+endif

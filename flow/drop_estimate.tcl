@@ -4,7 +4,7 @@
 
 set platform $::env(PLATFORM_DIR)
 foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*] 0]
   }
 }

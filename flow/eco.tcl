@@ -7,7 +7,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz

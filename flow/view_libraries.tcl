@@ -2,7 +2,7 @@
 
 proc read_view_libraries {process} {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz

@@ -105,15 +105,41 @@ if {$ports != $signal_pins} {
 read_sdc $views/shimmy_ilv_func.sdc
 read_spef $views/shimmy_ilv.spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> total listed]} {
   fail "no annotation report for shimmy_ilv.spef"
 } else {
+  # The timer lists every output pin, also one that drives no net or a net of its own pin alone.
+  # The full adders whose carry is dropped (FAx1 CON) are such pins. They have no wire to
+  # extract, so they are counted apart and only drivers with a load are held to the limit.
+  set unannotated 0
+  set unloaded {}
+  foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 1
+    if {$pin != "" && $net == ""} {
+      set loads 0
+    } elseif {$net != ""} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loads == 0} {
+      lappend unloaded "$name ([get_property [get_cells -of_objects $pin] ref_name])"
+    } else {
+      incr unannotated
+    }
+  }
+
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts "spef: $unannotated unannotated drivers, functional setup slack [format %.1f $setup] ps on SS cells"
+  puts "spef: $unannotated unannotated drivers with loads, functional setup slack [format %.1f $setup] ps on SS cells"
+  if {$unloaded != {}} {
+    puts "spef: [llength $unloaded] drivers without loads and without wire: [join [lrange $unloaded 0 9] {, }]"
+  }
   if {$unannotated > 0.01 * $cells} {
-    fail "shimmy_ilv.spef leaves $unannotated drivers without parasitics"
+    fail "shimmy_ilv.spef leaves $unannotated drivers with loads without parasitics"
   }
 }
 

@@ -10,7 +10,8 @@ CHECK_THREADS ?= 4
 SOURCE_DIR ?= .
 SOURCE_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_DIR)/design.json)
 
-CHECKS := build/checks
+CHECKS ?= build/checks
+CONSTRAINTS ?= constraints
 FLOW_RUN_DIR := build/flow/$(RUN)
 PLACED_DEF ?= $(FLOW_RUN_DIR)/results/3_place.def
 SYNTH_STAGES ?= $(FLOW_RUN_DIR)/synth/stages
@@ -171,7 +172,7 @@ check-clock-skew:
 	@status=0; for corner in SS TT FF; do \
 		spef=$(FINAL_SPEF); \
 		case $$corner in SS) spef=$(FINAL_SPEF_SS);; TT) spef=$(FINAL_SPEF_TT);; FF) spef=$(FINAL_SPEF_FF);; esac; \
-		CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$$spef CHECK_SDC=constraints/func.sdc CORNER=$$corner \
+		CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$$spef CHECK_SDC=$(CONSTRAINTS)/func.sdc CORNER=$$corner \
 		$(OPENROAD_CHECK) scripts/check_clock_skew.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|clock tree|  (tree|clk|reg))' $(CHECKS)/clock/$$corner.log \
 			|| echo "FAIL clock_skew $$corner: no result (see $(CHECKS)/clock/$$corner.log)"; \
@@ -433,7 +434,7 @@ WORST_THREADS ?= 2
 worst-paths-%:
 	@mkdir -p $(WORST_DIR)
 	@FINAL_DEF=$(WORST_DEF) RAM_LEF=$(WORST_RAM_LEF) CHECK_SPEF=$(WORST_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef \
-	MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc CORNER=$(lastword $(subst _, ,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	MODE_SDC=$(CONSTRAINTS)/$(firstword $(subst _, ,$*)).sdc CORNER=$(lastword $(subst _, ,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(WORST_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/$*.log 2>&1; \
 	grep -q '^worst' $(WORST_DIR)/$*.log \
 		|| { grep '^FAIL' $(WORST_DIR)/$*.log || echo "FAIL worst_paths: $* did not finish (see $(WORST_DIR)/$*.log)"; exit 1; }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Patched copy of the design's sources for an ECO.
+"""Patched copy of the design's sources for an ECO or a speed grade.
 
 Copies rtl/, tb/, sim/ and design.json into a staging folder, applies the ECO's patches there,
 and points the copy's design description at the copied files. The staging folder is then
@@ -16,6 +16,8 @@ import tempfile
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", required=True, help="folder of the patched copy, relative to the project root")
+parser.add_argument("--clock-period-ns", type=float, help="core clock period of a speed grade")
+parser.add_argument("--flow-sdc", help="constraints that the design description names for the flow")
 parser.add_argument("patches", nargs="+", help="patches in the order they apply, with a/ and b/ prefixes")
 args = parser.parse_args()
 
@@ -42,6 +44,12 @@ with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.out)) 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+    if args.clock_period_ns:
+        for clock in design["clocks"]:
+            if clock["port"] == "clk":
+                clock["period_ns"] = clock["target_ns"] = args.clock_period_ns
+    if args.flow_sdc:
+        design["flow"]["sdc"] = [args.flow_sdc]
     with open(design_file, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -15,7 +15,8 @@ set check [dict get {max setup min hold} $side]
 source [file join [file dirname [info script]] .. flow view_libraries.tcl]
 read_view_libraries $corner
 set platform $::env(PLATFORM_DIR)
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef} {
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef} {
     read_lef $platform/lef/$lef
 }
 read_lef $::env(RAM_LEF)

@@ -1,0 +1,1 @@
+# Layout settings of the 1.2 GHz grade that differ from the block's, by stage
