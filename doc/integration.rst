@@ -693,6 +693,17 @@ layout.
        that were chosen on the routed clock tree with the SS parasitics
      - ``flow/view_sdc.tcl``
 
+The SPEF carries parasitics for every net that has a load. A timer will still
+list a few pins as unannotated drivers: the carry outputs (CON) of full adders
+(FAx1) whose carry synthesis left unused, in the reorder buffer's and the bank
+arbiters' counters. Releases 1.0 and 1.1 have eight (``_32594_/CON``,
+``_32724_/CON``, ``_33386_/CON``, ``_33387_/CON``, ``_45927_/CON``,
+``_46217_/CON``, ``_46219_/CON`` and ``_46225_/CON``). Each is unconnected or
+alone on its net, so there is no wire to extract and no load to time. They are
+listed because the cell forms its sum (SN) from CON inside and its Liberty has
+an arc from CON to SN. The view check counts them apart and fails on any
+driver with a load that has no parasitics.
+
 ``make check-views`` opens each view with a program other than the one that
 wrote it. OpenROAD reads the LEF, Liberty, netlist and parasitics, OpenSTA
 times each mode's constraints, KLayout opens the GDS and checks that every

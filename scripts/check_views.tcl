@@ -11,7 +11,8 @@ proc fail {message} {
 }
 
 # LEF abstract
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef} {
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef} {
   read_lef $platform/lef/$lef
 }
 read_lef $::env(RAM_LEF)
@@ -100,8 +101,7 @@ if {$ports != $signal_pins} {
 }
 
 # Parasitics, timed in the functional mode. There is one SPEF for every corner, since the kit
-# has one set of extraction rules. A SPEF of another layout leaves most drivers without
-# parasitics, so more than 1% unannotated fails.
+# has one set of extraction rules. Every driver with a load must have its parasitics.
 read_sdc $views/shimmy_ilv_func.sdc
 read_spef $views/shimmy_ilv.spef
 sta::redirect_string_begin
@@ -138,7 +138,7 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $anno
   if {$unloaded != {}} {
     puts "spef: [llength $unloaded] drivers without loads and without wire: [join [lrange $unloaded 0 9] {, }]"
   }
-  if {$unannotated > 0.01 * $cells} {
+  if {$unannotated > 0} {
     fail "shimmy_ilv.spef leaves $unannotated drivers with loads without parasitics"
   }
 }

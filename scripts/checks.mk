@@ -369,6 +369,7 @@ check-views: $(VIEWS_DIR)/MANIFEST.txt
 	exit $$status
 
 # Bad views: a LEF without the switched supply pin, mode constraints that name a missing port,
+# a SPEF without its first net,
 # the layout's GDS with its register files empty, one region cell of the supply netlist on VDD,
 # and an empty view for the manifest
 check-cases-views: $(VIEWS_DIR)/MANIFEST.txt
@@ -385,6 +386,13 @@ check-cases-views: $(VIEWS_DIR)/MANIFEST.txt
 	sed -f tests/cases/bad_views_pg_netlist_supply.sed $(VIEWS_DIR)/shimmy_ilv_pg.v > $(VIEW_CHECKS)/cases/pg.v
 	$(call expect_failure,scripts/check_pg_netlist.sh $(VIEW_CHECKS)/cases/pg.v $(VIEW_WORK)/cells.txt \
 		$(VIEW_CHECKS)/cases/pg_yosys.log,$(VIEW_CHECKS)/cases/pg.log,bad_views_pg_netlist_supply,VDD_SW)
+	@mkdir -p $(VIEW_CHECKS)/cases/spef
+	ln -sf $(abspath $(VIEWS_DIR))/shimmy_ilv.v $(abspath $(VIEWS_DIR))/shimmy_ilv.lef $(abspath $(VIEWS_DIR))/shimmy_ilv_func.sdc \
+		$(abspath $(VIEWS_DIR))/shimmy_ilv_slow.lib $(abspath $(VIEWS_DIR))/shimmy_ilv_fast.lib \
+		$(VIEW_CHECKS)/cases/spef/
+	awk -f tests/cases/bad_views_spef_net.awk $(VIEWS_DIR)/shimmy_ilv.spef > $(VIEW_CHECKS)/cases/spef/shimmy_ilv.spef
+	$(call expect_failure,VIEWS_DIR=$(VIEW_CHECKS)/cases/spef RAM_LEF=$(VIEW_RAM_LEF) $(OPENROAD_CHECK) \
+		scripts/check_views.tcl,$(VIEW_CHECKS)/cases/spef.log,bad_views_spef_net,drivers with loads without parasitics)
 	cp $(VIEWS_DIR)/shimmy_ilv.lef $(VIEW_CHECKS)/cases/manifest/
 	: > $(VIEW_CHECKS)/cases/manifest/shimmy_ilv.gds
 	$(call expect_failure,tclsh scripts/view_manifest.tcl $(VIEW_CHECKS)/cases/manifest \

@@ -65,6 +65,11 @@ puts $output "The parasitics are one extraction (shimmy_ilv.spef) that serves SS
 because the kit has a single set of extraction rules. The corners differ in their cells only,
 and both Liberty models were built from this SPEF."
 puts $output ""
+puts $output "The SPEF has no parasitics for the carry output (CON) of a full adder (FAx1) whose carry
+is not used. Such a pin is unconnected or alone on its net, so it has no wire to extract and
+no load. The cell forms its sum (SN) from CON inside, and a timer that lists unannotated
+drivers will list these pins. make check-views counts them apart from drivers with loads."
+puts $output ""
 puts $output "The Liberty models (functional mode, SS and FF) and the mode constraints leave out the
 driving cells at the ports, whose place the parent's own drivers take. The models leave out
 the path exceptions that name -through or -to points, so they can be tighter than the
