@@ -1,0 +1,294 @@
+========
+Releases
+========
+
+Each release of Shimmy-ILV is one routed layout of ``shimmy_ilv`` with a sign-off configuration
+of its own, and every release builds from the same checkout. Release 1.0 is the layout r22 at
+1.1 GHz. Release 1.1 is r22 with ECO 1, the DROP_TAG register, as a functional ECO on r22's
+routed database (layout r22_eco1). The 1.2 GHz speed grade is a new full layout of release 1.1's
+function. It is in work and gets its section here once it is signed off.
+
+Release 1.0
+===========
+
+What it is
+----------
+
+Release 1.0 is layout r22 of the block at 1.1 GHz, built and signed off from commit 21eb3e9 with
+signoff/shimmy_ilv.toml. Its registers are those of doc/interface.rst without DROP_TAG, so
+address 0x06 reads zero.
+
+How it was built
+----------------
+
+r22 is a full run of the flow from the RTL. It is the layout that closed the drop: every SRAM
+port's clock has its own gate, the reorder buffer's SRAMs stand two by two between the west bump
+columns, and the via stacks of the macro grids keep their M6 landing pads within the layer's
+width (runs/r21_drop_closure.rst, runs/r22_macro_grid_pads.rst).
+
+rtl/, tb/, sim/, design.json and every script that builds r22 are as they were at 1.0 (commit
+21eb3e9, and the lock holds the sources). ``make signoff`` therefore rebuilds r22 and signs it
+off before it builds the ECO, and release 1.0 stays buildable from any later checkout.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Run
+     - What ran
+     - Result
+   * - s10
+     - ``make signoff`` in a clean clone of commit 2fb8824
+     - SIGNOFF PASS with 29 checks. The own-check stage stopped on a folder that a clean build
+       lacked (fixed in ece72c6), and the checks then passed on the same layout
+       (runs/s10_signoff_r22.rst).
+   * - s11
+     - ``make release`` on s10's build, with nothing pending
+     - SIGNOFF PASS with 29 checks (runs/s11_release_r22.rst)
+   * - s12
+     - ``make signoff`` in a clean clone of commit 21eb3e9
+     - SIGNOFF PASS with 29 checks, every own check and the drop passed, exit 0
+       (runs/s12_signoff_r22.rst)
+   * - s13
+     - ``make signoff`` in a clean clone of commit 32b146a, ahead of the ECO
+     - r22 rebuilt with s12's sign-off figures, SIGNOFF PASS with 29 checks, the own checks and
+       both drop analyses with s12's lines (runs/s13_signoff_r22_eco1.rst)
+   * - s15
+     - ``make signoff`` in a clean clone of commit 52bf432
+     - SIGNOFF PASS with 29 checks, the own checks and both drop analyses with s13's lines
+
+Figures
+-------
+
+The figures are s12's, which s10 and s13 repeat. Paths that touch the register files rest on
+their typical-only timing view with a 10% derate, and their power on the kit's stand-in Liberty
+figures, so both are estimates.
+
+.. list-table:: Release 1.0 on r22 (s12 at commit 21eb3e9)
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Target
+     - Specification
+     - Measured
+   * - Setup slack SS / TT / FF, func and half
+     - at least 0 at 909 ps, 30 ps uncertainty, 5% OCV
+     - +30.6 / +152.8 / +217.0 ps
+   * - Setup slack SS / TT / FF, shift
+     - at least 0
+     - +678.6 / +756.9 / +800.6 ps
+   * - Hold slack SS / TT / FF, every mode
+     - at least 0, 10 ps uncertainty
+     - +30.4 / +16.9 / +8.0 ps
+   * - Register port clock
+     - 100 MHz, asynchronous
+     - met, crossings listed and bounded
+   * - Modes
+     - func, half (region off and clamped), shift at 100 MHz
+     - all three timed at SS, TT and FF
+   * - Clock pin slew at TT, port register skew
+     - 60 ps, 45.45 ps
+     - 25.9 ps, 24.2 ps
+   * - Strided workload, 100-cycle channel latency
+     - at least 3.6 loads per cycle
+     - 3.85
+   * - Request and return latency without contention
+     - at most 7 cycles
+     - 5 and 4
+   * - Outline
+     - about 1.6:1, die area at most 20,100 um2
+     - die 179.28 x 112.0 um (20,079 um2, 1.60:1), core 174.96 x 107.46 um
+   * - Starting utilization
+     - 53%
+     - 54.0% at placement, 56.5% routed with taps
+   * - Placed cells
+     - about 48,000
+     - 50,184 standard cells and 12 SRAMs (41,512 synthesized)
+   * - Routing layers
+     - signals M1 to M7, supply M8 and M9
+     - signals on M2 to M7, bump straps on M9
+   * - SLVT share
+     - at most 28%
+     - 0%
+   * - Static drop VDD / VDD_SW / VSS
+     - 3% at 1.25 times the workload's power with 1.5 mW per SRAM (2.4% at the workload's
+       power)
+     - 0.97 / 1.40 / 1.03% at 1.5 mW per SRAM and 1.92 / 0.80 / 2.16% at the SRAMs' Liberty
+       power in the own check (worst of five row offsets), 1.44 / 0.65 / 1.39% in sign-off at
+       the workload's power
+   * - Clamp simulation, region outputs unknown
+     - no always-on output unknown
+     - pass, also power-aware on the netlist with supplies
+   * - Scan
+     - full scan
+     - 16 chains of 42 to 698 flip-flops (9,186 scan flip-flops), all shift clean
+   * - MBIST
+     - all twelve SRAMs
+     - bench run bist_fault passes on the RTL and both netlists
+   * - DRC, LVS, router
+     - no error beyond a stock block's
+     - 0 markers beyond stock rules in each of ten draws (32,585 stock markers in the default
+       draw), LVS pass, 0 router violations
+   * - Testbench
+     - coverage and mutants
+     - 100% lines, 100% branches, all mutants and control mutants caught
+   * - Power, workload at 909 ps
+     - none
+     - 45.7 mW, 20.8 mW of it in the SRAMs' Liberty power (estimate, typical view)
+
+The ten DRC draws are the default draw of s10, s12 and s13 and seeds 11 to 19, all passed
+(runs/drc_draws.rst).
+
+The worst setup path at SS, in func and in half, runs from ``mem_req_ready[1]`` through the bank
+queue's pop logic to output entry 1 of bank 1, whose clock arrives 50 ps early. The worst hold
+path at FF is a scan link in request lane 3. runs/s12_signoff_r22.rst gives both paths and what
+we would try next for margin.
+
+What stayed open
+----------------
+
+* The register files are the kit's stand-ins, with typical-only timing, Liberty power per clock
+  edge and no layout. The layout reads a run-time copy of their abstract whose M4 supply bars
+  start 0.1 um from the west edge (flow/register_file_lef.tcl). The hand-off GDS holds their
+  LEF abstract, which the real memory's layout must replace.
+* The region's SRAMs keep the region's 2.7 um M5 straps, because a macro grid with straps of its
+  own comes out empty inside the region in the grid builder. Their gated clocks leave them at
+  0.13 mW, so the drop there is small (doc/power_grid.rst).
+* The clamp register's paths have two cycles for setup. That holds only while no channel
+  controller returns a tag that it does not owe during a mode change, as the integration notes
+  require. ``make check-clamp-multicycle`` and ``check-clamp-multicycle-netlist`` assert it on
+  the RTL and the final netlist.
+* A return for a tag that is not outstanding is dropped only if its slot has not been reused
+  first. All 512 tags are in use, so the slice cannot tell it from a live return.
+* Two stacked slices are checked by a supply trace and by the DRC deck on 5 um each side of the
+  seam (``make check-stack``). The deck on the whole stacked pair did not finish, so the latch-up
+  rule is judged only within that window.
+* No ATPG was run. The functional ports with ``test_mode`` high outside shift are left free by
+  the specification and have no bench run, because the bench has its limit of twelve runs.
+* Sign-off's DRC deck judges about a fifth of the die per draw, and the share of the die that
+  the draws cover together was not worked out.
+
+Release 1.1
+===========
+
+What it is
+----------
+
+Release 1.1 adds the read-only register DROP_TAG (address 0x06), which holds the tag of the first
+return dropped since DROPPED was last cleared or the core reset. It is ECO 1, a functional ECO on release 1.0's
+routed database r22, and its layout is r22_eco1. Its sign-off configuration,
+signoff/shimmy_ilv_eco1.toml, keeps the block's limits and adds a frozen table and the ECO's own
+goals. doc/integration.rst (Release 1.1: DROP_TAG by ECO) says what the chip sees.
+
+How it was built
+----------------
+
+The ECO's RTL and testbench changes are patches in eco/, which make applies to a copy of the
+sources in build/eco/src. ``make eco`` synthesizes the copy, and flow/functional_eco.tcl copies
+the changed registers' cones into r22's routed database (runs/r22_eco1.rst).
+
+The frozen figures of e03 and s13 are the same. ECO 1 added 212 cells (37 scan flip-flops, 174
+gates and one hold buffer) against a goal of at most 422, twice the 211 cells of the patched
+cones as synthesized. It removed 33 cells, resized and moved none, and rerouted 498 nets. Ports,
+pins, pin order, outline and the clock tree, but for the 37 new sinks, are unchanged, and
+sign-off's frozen check passes.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Run
+     - What ran
+     - Result
+   * - e03
+     - whole sign-off of the ECO with ``--record`` on r22_eco1
+     - SIGNOFF PASS with 29 checks, the figures recorded (runs/r22_eco1.rst)
+   * - s13
+     - ``make signoff`` in a clean clone of commit 32b146a, 179 minutes
+     - SIGNOFF PASS for ``shimmy_ilv`` (29 checks) and ``shimmy_ilv_eco1`` (30 checks), with the
+       figures that e03 recorded. The own checks and both drop analyses passed on both layouts.
+   * - s13, again
+     - ``make eco-checks`` in s13's build at commit 96cb0e2, with the fix of 52bf432
+     - every check passed on the ECO's netlist (see below)
+   * - s14
+     - ``signoff run`` of the ECO's configuration with ``--release`` in s13's build, nothing
+       pending
+     - SIGNOFF PASS with 30 checks
+   * - s15
+     - ``make signoff`` in a clean clone of commit 52bf432, 184 minutes
+     - SIGNOFF PASS for both configurations with s13's figures, every own check and both drop
+       analyses on both layouts, exit 0
+
+In s13, one of the ECO's own checks, the power-aware clamp simulation, ran on release 1.0's
+supply netlist and not the ECO's (review row E-10). Commit 52bf432 fixes it, and ``make
+eco-checks`` then passed in s13's build and again in s15, where the power-aware clamp simulation
+ran on the ECO's own supply netlist. runs/s13_signoff_r22_eco1.rst records s13 to s15.
+
+Figures
+-------
+
+The figures come from the clean-clone run s13 at commit 32b146a: its whole sign-off of
+r22_eco1, its ``make eco-checks`` and its ``make eco-ir``. Those that differ from release 1.0's
+are below. Every other figure of release 1.0 holds for 1.1 unchanged, among them the bench's
+3.85 loads per cycle, the latencies of 5 and 4 cycles, the outline, the routing layers, the SLVT
+share of 0%, the own drop check on both SRAM powers and MBIST.
+
+.. list-table:: Release 1.1 on r22_eco1 (s13 at commit 32b146a)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured
+   * - Setup slack SS / TT / FF, func and half
+     - +31.0 / +153.0 / +217.2 ps
+   * - Setup slack SS / TT / FF, shift
+     - +679.3 / +756.7 / +800.3 ps
+   * - Hold slack SS / TT / FF, every mode
+     - +30.4 / +17.0 / +8.0 ps
+   * - Clock pin slew at TT, port register skew
+     - 30.9 ps, 24.3 ps
+   * - Utilization
+     - 54.0% at placement (r22), 55.8% of the core in cells and macros after the ECO
+   * - Placed cells
+     - 50,363 standard cells and 12 SRAMs (41,490 synthesized from the patched RTL)
+   * - Sign-off drop VDD / VDD_SW / VSS at the workload's power
+     - 1.40 / 0.64 / 1.35%
+   * - Clamp simulation
+     - pass, also power-aware on the ECO's netlist with supplies (``make eco-checks`` in s13's
+       build at 96cb0e2)
+   * - Scan
+     - 16 chains of 42 to 712 flip-flops (9,223 scan flip-flops), all shift clean
+   * - DRC, LVS, router
+     - 0 markers beyond stock rules in each of twelve draws (32,661 stock markers in the default
+       draw), LVS pass, 0 router violations
+   * - Testbench
+     - 100% lines, 100% branches, all mutants and control mutants caught (default draw), three
+       survivors of two further draws
+   * - Power, workload at 909 ps
+     - 45.0 mW, 20.2 mW of it in the SRAMs' Liberty power (estimate, typical view)
+
+The twelve DRC draws are the default draw of s13 and seeds 11 to 21, all passed
+(runs/drc_draws.rst). The worst paths are those of release 1.0, which the ECO did not touch, and
+the setup path gained 0.4 ps (runs/r22_eco1.rst).
+
+What stayed open
+----------------
+
+Every item of release 1.0 stays open, with these additions:
+
+* DROP_TAG names only the returns that were dropped, so a return for a reused slot still goes
+  unseen.
+* The layout has no spare cells, so neither release allows a metal-only ECO, and ECO 1 placed
+  and routed its cells. The integration notes give the spare groups that the next full layout
+  should carry.
+* The default mutant draw catches every mutant. A second and a third draw (``--seed 2`` and
+  ``3``) left three survivors that no port-level test reaches within the specification: the
+  register reset synchronizer's bypass (acts only with ``test_mode`` high), channel 5's
+  ``mem_rsp_ready`` one cycle early after the region's reset, and bank 6's queue read flag after
+  reset or flush (runs/eco1_testbench.rst, review rows T-11 and T-12).
