@@ -37,8 +37,8 @@ SYNTH_VT ?= RVT LVT
 # Layout scripts that each keyed stage reads
 FLOORPLAN_FILES := flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk) flow/register_file_lef.tcl flow/voltage_area.tcl flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/supply.tcl flow/grid_checks.tcl
-PLACE_FILES := flow/scan_stitch.tcl flow/region_cells.tcl flow/supply.tcl
-CTS_FILES := flow/cts_setup.tcl flow/register_file_clock.tcl flow/cts_repair.tcl flow/region_cells.tcl flow/supply.tcl
+PLACE_FILES := flow/scan_stitch.tcl flow/spare_cells.tcl flow/region_cells.tcl flow/supply.tcl
+CTS_FILES := flow/cts_setup.tcl flow/register_file_clock.tcl flow/useful_skew.tcl flow/cts_repair.tcl flow/region_cells.tcl flow/supply.tcl
 GRT_FILES := flow/route_setup.tcl flow/region_cells.tcl flow/supply.tcl
 
 # Layout scripts; a run may take them from a snapshot of the folder
@@ -273,6 +273,13 @@ $(VIEWS_DIR)/shimmy_ilv.gds: $(VIEW_WORK)/source.key flow/view_gds.py
 		$(VIEW_RAM_LEF) > $(VIEW_WORK)/logs/gds.log 2>&1 || { cat $(VIEW_WORK)/logs/gds.log; exit 1; }
 	@cat $(VIEW_WORK)/logs/gds.log
 
+# A layout with spare cells hands off their list
+$(VIEWS_DIR)/shimmy_ilv_spares.csv: $(VIEW_WORK)/source.key flow/view_spares.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_SESSION) SPARES_OUT=$@ \
+	$(LAYPNR) -exit -no_init -threads 1 flow/view_spares.tcl > $(VIEW_WORK)/logs/spares.log 2>&1
+	@grep '^view spares:' $(VIEW_WORK)/logs/spares.log
+
 VIEW_LIST := shimmy_ilv.gds:layout:flow/view_gds.py \
 	shimmy_ilv.lef:abstract:flow/view_lef.tcl \
 	$(foreach corner,$(LIBERTY_CORNERS),shimmy_ilv_$(corner).lib:$(call corner_process,$(corner)):flow/view_liberty.tcl) \
@@ -280,7 +287,8 @@ VIEW_LIST := shimmy_ilv.gds:layout:flow/view_gds.py \
 	shimmy_ilv_pg.v:netlist:flow/view_netlist.tcl \
 	shimmy_ilv.upf:netlist:scripts/netlist_upf.tcl \
 	shimmy_ilv.spef:SS,TT,FF:flow/view_spef.tcl \
-	$(foreach mode,$(MODES),shimmy_ilv_$(mode).sdc:$(mode):flow/view_sdc.tcl)
+	$(foreach mode,$(MODES),shimmy_ilv_$(mode).sdc:$(mode):flow/view_sdc.tcl) \
+	$(if $(GRADE),shimmy_ilv_spares.csv:spares:flow/view_spares.tcl)
 
 $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(foreach entry,$(VIEW_LIST),$(firstword $(subst :, ,$(entry))))) \
 		$(VIEW_WORK)/cells.txt scripts/view_manifest.tcl
