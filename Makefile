@@ -23,7 +23,8 @@ help:
 	@echo "make ci         what CI runs on every landing"
 	@echo "make eco        the functional ECO (eco/*.patch) on the routed layout, to GDS"
 	@echo "make eco-bench  testbench on the ECO's patched copy (lock, design, bench)"
-	@echo "make signoff    the block and then its ECO: flow to GDS, views, a full sign-off run, own checks and the drop"
+	@echo "make grade      the 1.2 GHz grade to GDS (grade-bench, grade-place, grade-views, grade-checks, grade-ir)"
+	@echo "make signoff    the block, its ECO and the 1.2 GHz grade: flow to GDS, views, a full sign-off run, own checks and the drop"
 
 # Testbench and its quality
 bench:
@@ -43,8 +44,9 @@ early: $(RESULTS)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) -D register_file_lef=$(RUN_DIR)/objects \
 		--early $(RESULTS)/3_place.def --out $(OUT)/early
 
-# CI: every step runs, and the last line counts them
-CI_STEPS := testbench eco-bench place early check-floorplan check-pin-order check-equivalence check-cases-ci
+# CI: every step runs, and the last line counts them. The flow that CI runs is the 1.2 GHz grade's,
+# the layout under work.
+CI_STEPS := testbench eco-bench grade-bench grade-place grade-early grade-checks-ci grade-check-cases-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -86,13 +88,16 @@ GRADE_CONFIG := signoff/shimmy_ilv_1200.toml
 GRADE_RUN ?= g1200
 GRADE_DIR := build/grade_1200
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_SETTINGS = GRADE=1200 RUN=$(GRADE_RUN) DESIGN_JSON=$(GRADE_SRC)/design.json CONSTRAINTS=constraints/grade_1200 \
-	FINAL_DIR=$(CURDIR)/$(GRADE_DIR)/final VIEWS_DIR=$(CURDIR)/$(GRADE_DIR)/views
+GRADE_FINAL ?= $(GRADE_DIR)/final
+GRADE_CONSTRAINTS ?= constraints/grade_1200
+GRADE_SETTINGS = GRADE=1200 RUN=$(GRADE_RUN) DESIGN_JSON=$(GRADE_SRC)/design.json CONSTRAINTS=$(GRADE_CONSTRAINTS) \
+	FINAL_DIR=$(CURDIR)/$(GRADE_FINAL) VIEWS_DIR=$(CURDIR)/$(GRADE_DIR)/views
 GRADE_CHECK_SETTINGS = $(GRADE_SETTINGS) CHECKS=$(GRADE_DIR)/checks SOURCE_DIR=$(GRADE_SRC) \
-	SYNTH_STAGES=build/flow/$(GRADE_RUN)/synth/stages FINAL_DEF=$(GRADE_DIR)/final/final.def \
-	STACK_GDS=$(GRADE_DIR)/final/final.gds FINAL_SPEF=$(GRADE_DIR)/views/$(notdir $(FINAL_SPEF))
+	SYNTH_STAGES=build/flow/$(GRADE_RUN)/synth/stages FINAL_DEF=$(GRADE_FINAL)/final.def \
+	STACK_GDS=$(GRADE_FINAL)/final.gds FINAL_SPEF=$(GRADE_DIR)/views/$(notdir $(FINAL_SPEF))
 
-.PHONY: grade-source grade-bench grade-place grade-early grade grade-views grade-checks grade-ir
+.PHONY: grade-source grade-bench grade-place grade-early grade-checks-ci grade-check-cases-ci grade grade-views \
+	grade-checks grade-ir
 
 grade-source:
 	python3 scripts/eco_source.py --out $(GRADE_SRC) --clock-period-ns 0.833 \
@@ -107,11 +112,17 @@ grade-place: grade-source
 grade-early: grade-place
 	$(MAKE) --no-print-directory early $(GRADE_SETTINGS) CONFIG=$(GRADE_CONFIG) OUT=$(OUT)/grade
 
+grade-checks-ci: grade-place
+	$(MAKE) --no-print-directory checks-ci $(GRADE_CHECK_SETTINGS)
+
+grade-check-cases-ci: grade-place
+	$(MAKE) --no-print-directory check-cases-ci $(GRADE_CHECK_SETTINGS)
+
 grade: grade-source
 	$(MAKE) --no-print-directory gds $(GRADE_SETTINGS)
 
 grade-views: grade
-	$(MAKE) --no-print-directory views $(GRADE_SETTINGS)
+	$(MAKE) --no-print-directory views $(GRADE_CHECK_SETTINGS)
 
 grade-checks: grade-source
 	$(MAKE) --no-print-directory checks $(GRADE_CHECK_SETTINGS)
@@ -120,26 +131,58 @@ grade-ir: grade
 	$(MAKE) --no-print-directory ir $(GRADE_SETTINGS) IR_SOURCE_DIR=$(GRADE_SRC) IR_PERIOD_NS=0.833 \
 		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
 
-# Whole flow to GDS and the hand-off views, then sign-off and the project's own checks: the
-# block's configuration first, then the ECO's on the block's routed layout. Every step runs, and
-# the target fails if any failed.
-SIGNOFF_STEPS = "$(MAKE) --no-print-directory gds views" \
-	"$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(OUT)/shimmy_ilv" \
-	"$(MAKE) --no-print-directory checks" \
-	"$(MAKE) --no-print-directory ir" \
-	"$(MAKE) --no-print-directory ir RAM_MW=liberty" \
-	"$(MAKE) --no-print-directory eco eco-views" \
-	"$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out $(OUT)/shimmy_ilv_eco1" \
-	"$(MAKE) --no-print-directory eco-checks" \
-	"$(MAKE) --no-print-directory eco-ir" \
-	"$(MAKE) --no-print-directory eco-ir RAM_MW=liberty"
+# Whole flow to GDS and the hand-off views, then sign-off and the project's own checks of the
+# block, its ECO and the 1.2 GHz grade. The block's layout comes first, since the ECO starts from
+# it and the grade's sign-off compares its outline and pins with it. The three levels then run
+# side by side, each at LANE_THREADS, with a log of its own in build/signoff_logs. Every step
+# runs, and the target fails if any failed.
+LANE_THREADS ?= 4
+SIGNOFF_LOGS := build/signoff_logs
+LANE = FLOW_THREADS=$(LANE_THREADS) CHECK_THREADS=$(LANE_THREADS)
+
+BLOCK_STEPS = "$(SIGNOFF) run $(CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv" \
+	"$(MAKE) --no-print-directory checks $(LANE)" \
+	"$(MAKE) --no-print-directory ir $(LANE)" \
+	"$(MAKE) --no-print-directory ir RAM_MW=liberty $(LANE)"
+
+ECO_STEPS = "$(MAKE) --no-print-directory eco eco-views $(LANE)" \
+	"$(SIGNOFF) run $(ECO_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_eco1" \
+	"$(MAKE) --no-print-directory eco-checks $(LANE)" \
+	"$(MAKE) --no-print-directory eco-ir $(LANE)" \
+	"$(MAKE) --no-print-directory eco-ir RAM_MW=liberty $(LANE)"
+
+GRADE_STEPS = "$(MAKE) --no-print-directory grade-views $(LANE)" \
+	"$(SIGNOFF) run $(GRADE_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200" \
+	"$(MAKE) --no-print-directory grade-checks $(LANE)" \
+	"$(MAKE) --no-print-directory grade-ir $(LANE)" \
+	"$(MAKE) --no-print-directory grade-ir RAM_MW=liberty $(LANE)"
+
+# $(1) lane, $(2) its steps
+define signoff_lane
+( failed=0; for step in $(2); do \
+	echo "=== $$step"; \
+	if ! eval "$$step"; then failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+  done; echo $$failed > $(SIGNOFF_LOGS)/$(1).failed ) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+endef
 
 signoff:
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
-		if ! eval "$$step"; then failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; echo "make signoff: $$failed steps failed"; test $$failed -eq 0
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed; start=$$(date +%s); failed=0; \
+	echo "=== $(MAKE) --no-print-directory gds views"; \
+	$(MAKE) --no-print-directory gds views FLOW_THREADS=$(SIGNOFF_THREADS) CHECK_THREADS=$(SIGNOFF_THREADS) \
+		|| { failed=1; echo "FAILED: the block's layout and views"; }; \
+	$(call signoff_lane,block,$(BLOCK_STEPS)) & \
+	$(call signoff_lane,eco,$(ECO_STEPS)) & \
+	$(call signoff_lane,grade,$(GRADE_STEPS)) & \
+	wait; \
+	for lane in block eco grade; do \
+		echo "=== $$lane ($(SIGNOFF_LOGS)/$$lane.log)"; \
+		grep -E '^(===|FAILED|SIGNOFF|PASS|FAIL)' $(SIGNOFF_LOGS)/$$lane.log; \
+		lane_failed=$$(cat $(SIGNOFF_LOGS)/$$lane.failed 2>/dev/null || echo 1); \
+		failed=$$((failed + lane_failed)); \
+	done; \
+	echo "make signoff: $$failed steps failed, $$(( ($$(date +%s) - start) / 60 )) minutes"; test $$failed -eq 0
 
 release:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_eco1
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200

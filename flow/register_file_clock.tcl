@@ -80,4 +80,8 @@ foreach entry $::sram_clock_gates {
 }
 puts "clock tree: [llength $::sram_clock_gates] port clock gates on the nets above their leaves"
 
+if {[info exists ::env(USEFUL_SKEW_REGISTERS)]} {
+    source [file join [file dirname [info script]] useful_skew.tcl]
+}
+
 source [file join [file dirname [info script]] cts_repair.tcl]

@@ -353,3 +353,8 @@ foreach chain $chains {
 puts "scan stitch: 16 chains of $lengths flops ([llength $core_flops] core, [llength $region_flops]\
       region, [llength $register_flops] register port), $removed_ties tie cells removed,\
       $port_buffers port buffers added"
+
+# Spare cells join no chain, so a grade that asks for them places them after the stitch
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+    source [file join $::env(FLOW_DIR) spare_cells.tcl]
+}

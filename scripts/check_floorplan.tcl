@@ -284,11 +284,11 @@ item [expr {$wrong_half == {}}] channel_order \
 
 # Scan chains
 source [file join [file dirname [info script]] scan_trace.tcl]
-lassign [trace_scan_chains $block] lengths chain_faults all_scan_flops
+lassign [trace_scan_chains $block] lengths chain_faults all_scan_flops spare_flops
 set chained [expr [join [concat 0 $lengths] +]]
 lappend figures "[expr {16 - [llength $chain_faults]}] chains"
 item [expr {$chain_faults == {} && $chained == $all_scan_flops && $all_scan_flops > 0}] scan_chains \
-    "16 chains of $lengths flops, $chained of $all_scan_flops scan flops chained [lrange $chain_faults 0 3]"
+    "16 chains of $lengths flops, $chained of $all_scan_flops scan flops chained, $spare_flops spare flops outside [lrange $chain_faults 0 3]"
 
 # Routing layers of the flow
 set layers {M1 M2 M3 M4 M5 M6 M7}

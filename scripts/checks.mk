@@ -286,6 +286,9 @@ check-cases-ci:
 		TOP_RTL=rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/rotated_macro.log,bad_floorplan_rotated_macro,macros)
 	$(call expect_failure,CHECK_DEF=$(PLACED_DEF) FLOW_CONFIG=tests/cases/bad_floorplan_config.mk \
 		TOP_RTL=rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/config.log,bad_floorplan_config,routing_layers)
+	sed -f tests/cases/bad_floorplan_spare_in_chain.sed $(PLACED_DEF) > $(CHECKS)/cases/spare_in_chain.def
+	$(call expect_failure,CHECK_DEF=$(CHECKS)/cases/spare_in_chain.def FLOW_CONFIG=flow/config.mk \
+		TOP_RTL=$(SOURCE_DIR)/rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/spare_in_chain.log,bad_floorplan_spare_in_chain,scan_chains)
 	sed -f tests/cases/bad_pin_order_swapped_bits.sed $(PLACED_DEF) > $(CHECKS)/cases/pin_order.def
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/cases/pin_order.def PIN_ORDER_OUT=$(CHECKS)/cases/pin_order.csv \
 		PIN_ORDER_REFERENCE=$(PIN_ORDER) $(OPENROAD_CHECK) scripts/pin_order.tcl,$(CHECKS)/cases/pin_order.log,bad_pin_order_swapped_bits,lines differ)

@@ -38,11 +38,17 @@ proc chain_loads {net} {
     return $found
 }
 
+# Spare flops (u_spares) stay out of the chains and are counted apart
 proc trace_scan_chains {block} {
     set all_scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
-            incr all_scan_flops
+            if {[string match *u_spares.g* [$inst getName]]} {
+                incr spare_flops
+            } else {
+                incr all_scan_flops
+            }
         }
     }
     set chain_faults {}
@@ -68,6 +74,9 @@ proc trace_scan_chains {block} {
                 }
                 break
             }
+            if {[string match *u_spares.g* [$target getName]]} {
+                lappend chain_faults "chain $c holds the spare flop [$target getName]"
+            }
             incr length
             set net [[$target findITerm QN] getNet]
             if {$net == "NULL" || $length > $all_scan_flops} {
@@ -77,5 +86,5 @@ proc trace_scan_chains {block} {
         }
         lappend lengths $length
     }
-    return [list $lengths $chain_faults $all_scan_flops]
+    return [list $lengths $chain_faults $all_scan_flops $spare_flops]
 }
