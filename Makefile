@@ -85,7 +85,7 @@ eco-ir: eco
 # The 1.2 GHz grade: release 1.1's function (the ECO's patches on a copy of the sources) in a new
 # layout of its own, with the grade's constraints folder and layout settings (flow/grade_1200.mk)
 GRADE_CONFIG := signoff/shimmy_ilv_1200.toml
-GRADE_RUN ?= g1200
+GRADE_RUN ?= g05
 GRADE_DIR := build/grade_1200
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_FINAL ?= $(GRADE_DIR)/final

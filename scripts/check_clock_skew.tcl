@@ -37,8 +37,10 @@ foreach pin_name {wclk rclk} {
     set sinks [concat $sinks [get_pins -quiet *u_macro/$pin_name]]
 }
 
+# Spare flops have their clocks tied off and are counted apart
 set groups [dict create]
 set unclocked {}
+set spares 0
 set seen [dict create]
 foreach pin $sinks {
     set name [get_full_name $pin]
@@ -46,6 +48,10 @@ foreach pin $sinks {
         continue
     }
     dict set seen $name 1
+    if {[string match *u_spares.g* $name]} {
+        incr spares
+        continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival == "" || ![string is double $arrival] || abs($arrival) > 1e6} {
         lappend unclocked $name
@@ -89,5 +95,8 @@ report_clock_skew -setup
 if {$unclocked != {}} {
     puts "FAIL clock_skew $corner: [llength $unclocked] sinks without a clock arrival, such as [lrange $unclocked 0 2]"
     exit 1
+}
+if {$spares > 0} {
+    lappend figures "$spares spare flops tied off"
 }
 puts "PASS clock_skew $corner: [join $figures {; }]"

@@ -68,8 +68,16 @@ puts $output ""
 puts $output "The SPEF has no parasitics for the carry output (CON) of a full adder (FAx1) whose carry
 is not used. Such a pin is unconnected or alone on its net, so it has no wire to extract and
 no load. The cell forms its sum (SN) from CON inside, and a timer that lists unannotated
-drivers will list these pins. make check-views counts them apart from drivers with loads."
+drivers will list these pins. The outputs of spare cells (u_spares, in a layout that has them)
+drive nothing either and are listed for the same reason. make check-views counts both apart
+from drivers with loads."
 puts $output ""
+if {[file exists [file join $views_dir shimmy_ilv_spares.csv]]} {
+    puts $output "shimmy_ilv_spares.csv lists every spare cell with its group, cell, lower left corner (um),
+orientation and supply. Each group's inputs, flop clocks included, hang on the group's own tie
+cell (TIELOx1), and no spare is in a scan chain."
+    puts $output ""
+}
 puts $output "The Liberty models (functional mode, SS and FF) and the mode constraints leave out the
 driving cells at the ports, whose place the parent's own drivers take. The models leave out
 the path exceptions that name -through or -to points, so they can be tighter than the
