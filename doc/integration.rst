@@ -742,10 +742,12 @@ Known limits
 * The corners differ in their cells only. The kit has one set of extraction
   rules, so one SPEF serves SS, TT and FF, and sign-off's own parasitics are
   the same at every corner too (68.08 pF of wire at SS, TT and FF in s12).
-* The layout holds no spare cells, so a metal-only ECO is not possible on
-  release 1.0 or 1.1 and every change is placed and routed again. The next
-  full layout should carry about 40 spare groups, placed before the clock
-  tree and left out of the scan chains, with their inputs tied off. A group
+* The layouts of releases 1.0 and 1.1 hold no spare cells, so a metal-only
+  ECO is not possible on them and every change is placed and routed again.
+  The 1.2 GHz grade's layout carries the 40 spare groups described here
+  (see Release 1.2: the 1.2 GHz grade). They were asked for as about 40
+  spare groups, placed before the clock tree and left out of the scan
+  chains, with their inputs tied off. A group
   holds two scan flops (SDFHx1), two inverters, two NAND2, two NOR2, two
   AO22 and one BUFx4, which follows the block's mix of 18% flops and
   mostly inverters and AND-OR gates. Of the 40, 24 go on an even grid over

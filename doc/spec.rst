@@ -315,6 +315,13 @@ launched at least one ``reg_clk`` edge before the request that qualifies them,
 and the read data is held until the acknowledge has crossed, so each bound is
 shorter than the time the data has before it is captured.
 
+The 1.2 GHz speed grade (release 1.2) runs ``clk`` at 833 ps in func and half.
+``reg_clk`` and scan shift stay at 100 MHz, the port budgets keep their
+absolute values, and the bounds that equal one core period (the crossing from
+``clk`` to the register port, ``rst_n`` and the scan ports in the functional
+modes) become 833 ps. The grade's constraint files set that period and then
+read the block's.
+
 Resets
 ======
 
@@ -451,6 +458,16 @@ switched rail other than a clamp (R2-4).
    * - Total at D = 3, as built
      - 1,072
 
+The 1.2 GHz grade's layout carries 40 groups of spare cells for metal-only
+ECOs. A group holds two SDFHx1, two INVx1, two NAND2x1, two NOR2x1, two AO22x1
+and one BUFx4, all RVT, and one TIELOx1 that holds every input of the group low,
+the flip-flops' clocks included. The 8 groups inside PD_SW run on VDD_SW and
+belong to PD_SW in the netlist UPF, so a spare that an ECO uses there is
+switched off with the logic it serves. The other 32 run on VDD. The 480 spare
+cells count as placed cells in the cell figures and in the SLVT share, which
+they lower slightly, and their only power is leakage. Their outputs drive
+nothing, so they cross no clamp.
+
 The clamp simulation runs the final netlist in four states with the region's
 outputs unknown while clamped, and no always-on output may become unknown.
 On run r22 all 1,072 clamp inputs are held at X while 128 loads run on banks 0
@@ -494,6 +511,13 @@ is known after reset. Each scan output has one buffer of its own and no other
 load. The longest chain, 698 flip-flops, shifts in 7.0 us at 100 MHz. The
 scan shift check of run r22 shifts a stream through every chain of the final
 netlist and reads it back at the scan outputs.
+
+The 80 spare flip-flops of the 1.2 GHz grade are in no chain. Their data,
+scan and clock inputs are tied low, so they hold no function and test nothing,
+and scan coverage counts only the chained flip-flops (9,223 on run g05). An ECO
+that puts a spare flip-flop to use must also stitch it into a chain, or list it
+as unscanned. The floorplan and scan shift checks count the spares apart and
+fail if one of them is found in a chain.
 
 Memory BIST covers all twelve SRAMs. ``u_bist`` runs March C- (up w0, up r0 w1,
 up r1 w0, down r0 w1, down r1 w0, up r0), one operation per cycle and all
@@ -753,6 +777,14 @@ it. The east strip, 4.32 um (80 sites) wide, holds the clamps of the channel
 outputs and the buffers of the channel inputs of channels 4 to 7, about 650
 small cells.
 
+In the 1.2 GHz grade the spare groups are placed after the scan chains are
+stitched, at fixed points that placement legalizes: 24 on a grid of six columns
+(12, 40, 68, 96, 124 and 152 um) and five rows (10 to 90 um) over the always-on
+area, moved east of a macro where a point falls on one, 8 in PD_SW in two rows
+below and between its SRAMs, and 4 on each side of the centres of ``u_csr`` and
+``u_reg_port``. The hand-off list ``shimmy_ilv_spares.csv`` gives each spare's
+name, cell, place and supply.
+
 Macros
 ------
 
@@ -921,6 +953,9 @@ Timing budget
    * - SRAM read to the next register (estimate)
      - none
      - 879 - 240 = 639 ps
+
+In the 1.2 GHz grade every internal budget is 76 ps shorter: 443 ps behind the
+west ports, 353 ps behind the east ports and 803 ps from register to register.
 
 Every output port comes from a register, and every input reaches a register
 through a few gates, which leaves most of the internal budget for the pin

@@ -18,3 +18,12 @@ x3_no_west_band,place,3,,,,,,10301,52213
 r21_drop_closure,route,3,23.6,0.0,10.6,63,0,10695,55890
 r22_macro_grid_pads,route,3,26.6,0.0,12.1,10,0,10627,55414
 r22_eco1,eco,3,26.7,0.0,8.2,,0,10652,55593
+g01_baseline_1200,route,3,4.0,0.0,7.6,85,0,10780,56362
+g02_slvt_spares,route,3,32.1,0.0,7.6,110,0,10793,57111
+g03_skew_entries,route,3,22.3,0.0,8.2,149,0,10808,57401
+g04_skew_output_stage,route,3,17.8,0.0,8.0,121,0,10794,57292
+g05_port_nets,route,3,19.9,0.0,7.9,95,0,10788,57053
+g06_skew_bound_15,route,3,19.9,0.0,7.9,95,0,10788,57053
+g07_late_ready,route,3,-20.2,-4692.1,4.2,94,0,10769,56776
+g08_slvt_tree,route,3,16.0,0.0,7.9,99,0,10693,56246
+g09_lvt_tree,route,3,16.3,0.0,7.4,101,0,10725,56474
