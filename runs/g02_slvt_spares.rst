@@ -45,7 +45,9 @@ What failed
 -----------
 
 A whole sign-off run on g02 (``signoff run signoff/shimmy_ilv_1200.toml``, output
-build/signoff/g1200_g02) passed slack in all 66 items but failed two checks:
+build/signoff/g1200_g02) passed slack in all 66 items, and every other check that it finished,
+but two. It was stopped in its exception, clock and constraint audits once g05 had replaced g02,
+so those were not judged on g02.
 
 .. code-block:: text
 
