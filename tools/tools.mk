@@ -320,10 +320,11 @@ picture: $(RESULTS)/3_place.def
 	$(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(RUN_DIR)/logs/picture.log 2>&1
 
 # Picture of the routed layout: cells, macros and the region, without wires
+IMAGE_OUT ?= $(PROJECT_DIR)/doc/images/layout.png
 .PHONY: layout-picture
 layout-picture: $(FINAL_DIR)/final.def
 	mkdir -p doc/images
-	DEF_IN=$(FINAL_DIR)/final.def IMAGE_OUT=$(PROJECT_DIR)/doc/images/layout.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	DEF_IN=$(FINAL_DIR)/final.def IMAGE_OUT=$(IMAGE_OUT) IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(RUN_DIR)/logs/layout_picture.log 2>&1
 
