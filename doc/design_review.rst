@@ -9,7 +9,8 @@ B-17 are faults that the runs found while the design was built, and T-1 to
 T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
-of release 1.0. Each row gives the failing case, the fix now in the design
+of release 1.0. G-1 to G-7 are the faults that the 1.2 GHz grade's new layout met, in its
+scripts, its checks and the hand-off views of 1.0 and 1.1. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
 
@@ -685,3 +686,66 @@ checks and drop on the ECO's files.
        7,751; the netlist check passes on the ECO's supply netlist and fails
        on the block's against the ECO's DEF. s15 runs the whole
        ``make signoff`` with the fix.
+   * - G-1
+     - The grade's flow constraints set the 833 ps period and source the
+       block's from the folder above. Synthesis may read only the script's
+       own folder and the sign-off helpers, so it read no clock, and the
+       first synthesis of the grade aimed at a clock of 64 ps.
+     - serious
+     - Synthesis may also read the project's constraints folder
+       (tools/synth.tcl, commit d6a3e8f). The block's synthesis is
+       unchanged by it.
+     - Seen in the first placement of g01 (the reorder buffer's counters at
+       -266 ps); after the fix, -71 ps. r22's netlist and final DEF rebuilt
+       byte for byte.
+   * - G-2
+     - The spare flops' clock pins floated: the spare script tied only pins
+       of signal type SIGNAL, and a flop's CLK is of type CLOCK.
+     - serious
+     - flow/spare_cells.tcl ties SIGNAL and CLOCK inputs.
+     - Sign-off's structure check on g02 (80 undriven pins); it passes on
+       g05.
+   * - G-3
+     - With SLVT cells to choose from, the repair after the clock tree
+       rebuilt the cone behind ``mem_rsp_valid[2]`` and absorbed the port's
+       input buffer, which every port must have.
+     - serious
+     - The nets between ports and their buffers are kept through that
+       repair in the grade (``KEEP_PORT_NETS``, flow/cts_repair.tcl). It
+       cost the ready paths about 9 ps.
+     - Sign-off's electrical check on g02 (port_buffers); it passes on g05.
+   * - G-4
+     - The floorplan and scan checks counted the 80 spare flops as scan
+       flops left out of the chains, and the clock skew check as sinks
+       without a clock.
+     - minor
+     - The checks count spare flops apart (scripts/scan_trace.tcl,
+       scripts/check_floorplan.tcl, scripts/check_clock_skew.tcl). A spare
+       flop found inside a chain fails the floorplan and scan shift checks.
+     - ``make check-cases-ci``: a chained flop renamed as a spare fails the
+       floorplan check (bad_floorplan_spare_in_chain).
+   * - G-5
+     - The hand-off SPEF of 1.0 and 1.1 left 8 drivers without parasitics,
+       which the view check let pass under its 1% bound. They are the carry
+       outputs (FAx1 CON) of full adders whose carry is unused: no load and
+       no wire.
+     - minor
+     - The view check lists drivers without loads apart and fails on any
+       driver with a load left without parasitics (commits 58c5b67 and
+       80b817e). The manifest and integration notes give the reason.
+     - ``make check-cases-views``: a SPEF without its first net fails
+       (bad_views_spef_net). The grade's views have 0 such drivers and list
+       the 440 spare outputs apart.
+   * - G-6
+     - ``make grade-views`` wrote the netlist UPF from the block's final DEF,
+       because the grade's settings did not name its own.
+     - serious
+     - The grade's views take its check settings, which name its final DEF.
+     - Found on g02's views before any was handed off; g05's UPF lists 8,159
+       cells in PD_SW, the grade's own.
+   * - G-7
+     - A ``make grade-ir`` started while a sign-off run read the grade's
+       final folder copied g05's layout over g02's.
+     - minor
+     - Trial runs name a final folder of their own (``GRADE_FINAL``).
+     - g02's sign-off run was stopped and is not counted (runs/g02_slvt_spares.rst).
