@@ -97,7 +97,7 @@ GRADE_CHECK_SETTINGS = $(GRADE_SETTINGS) CHECKS=$(GRADE_DIR)/checks SOURCE_DIR=$
 	STACK_GDS=$(GRADE_FINAL)/final.gds FINAL_SPEF=$(GRADE_DIR)/views/$(notdir $(FINAL_SPEF))
 
 .PHONY: grade-source grade-bench grade-place grade-early grade-checks-ci grade-check-cases-ci grade grade-views \
-	grade-checks grade-ir grade-picture
+	grade-checks grade-ir grade-picture grade-port-budgets
 
 grade-source:
 	python3 scripts/eco_source.py --out $(GRADE_SRC) --clock-period-ns 0.833 \
@@ -130,6 +130,9 @@ grade-checks: grade-source
 grade-ir: grade
 	$(MAKE) --no-print-directory ir $(GRADE_SETTINGS) IR_SOURCE_DIR=$(GRADE_SRC) IR_PERIOD_NS=0.833 \
 		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
+
+grade-port-budgets:
+	$(MAKE) --no-print-directory port-budgets $(GRADE_CHECK_SETTINGS)
 
 # Picture of the grade's layout with its spare cells highlighted
 grade-picture: grade

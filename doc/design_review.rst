@@ -9,7 +9,7 @@ B-17 are faults that the runs found while the design was built, and T-1 to
 T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
-of release 1.0. G-1 to G-7 are the faults that the 1.2 GHz grade's new layout met, in its
+of release 1.0. G-1 to G-8 are the faults that the 1.2 GHz grade's new layout met, in its
 scripts, its checks and the hand-off views of 1.0 and 1.1. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
@@ -745,7 +745,28 @@ checks and drop on the ECO's files.
        cells in PD_SW, the grade's own.
    * - G-7
      - A ``make grade-ir`` started while a sign-off run read the grade's
-       final folder copied g05's layout over g02's.
+       final folder copied g05's layout over g02's. Likewise ``make
+       port-budgets`` with only the grade's views folder named wrote r22's
+       views into it.
      - minor
-     - Trial runs name a final folder of their own (``GRADE_FINAL``).
-     - g02's sign-off run was stopped and is not counted (runs/g02_slvt_spares.rst).
+     - Trial runs name a final folder of their own (``GRADE_FINAL``), and
+       ``make grade-port-budgets`` passes all of the grade's settings.
+     - g02's sign-off run was stopped and is not counted
+       (runs/g02_slvt_spares.rst); the grade's views were written again from
+       g05 and the manifest names the run.
+   * - G-8
+     - Timed on the grade's hand-off views at SS, as the parent sees them
+       (no driving cells, port delays referred to a register inside the
+       block), the hold of ``mem_rsp_data`` into the return buffers misses
+       by 10.6 ps. Sign-off, with the specification's BUFx2 drivers at the
+       ports, gives those paths +12.5 ps at SS and +9.0 ps at FF (the
+       grade's worst hold paths). With an ideal edge at the port the input
+       buffer is faster, and the grade has less hold margin on these inputs
+       than 1.0 (+22.4 ps on 1.0's views).
+     - open
+     - Not fixed in release 1.2: it needs a layout run with more hold margin
+       on the channel inputs and a new sign-off. Choosing the reference
+       register with all three corners loaded, as sign-off does, moved the
+       figure by 1 ps only. The integration notes state the figure.
+     - ``make grade-port-budgets`` on g05's views: FAIL, ``mem_rsp_data``
+       hold -10.6 ps, every other group met.

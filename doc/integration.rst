@@ -634,6 +634,94 @@ r22_eco1 passes every port group at SS, and each group's setup and hold slack
 lies within 1.1 ps of release 1.0's in the table of Timing and drop results
 (the tightest, ``mem_rsp_data`` hold, 21.7 ps against 22.4 ps).
 
+Release 1.2: the 1.2 GHz grade
+==============================
+
+Release 1.2 is a faster bin of the same slice. It has release 1.1's function
+exactly (DROP_TAG included) and runs ``clk`` at 833 ps in func and half,
+with ``reg_clk`` and scan shift at 100 MHz and every port budget unchanged in
+absolute time (west 360 ps, east 450 ps, register port 4 ns). It is a new full
+layout, g05, built from the RTL with the grade's constraints
+(``constraints/grade_1200``) and layout settings (``flow/grade_1200.mk``),
+so its cells, places and clock tree are its own. What the chip sees at the
+slice's edge is release 1.0's: the same outline (179.28 x 112.0 um), the same
+1,519 signal pins in the same places and order (doc/pin_order.csv), the same
+supply straps and bump map, and the same region. Sign-off proves the outline,
+ports, pin shapes and pin order equal to release 1.0's (its frozen check
+against r22's final DEF), and the supply pins of its LEF are those of 1.0's
+byte for byte. The grade drops into the slice column in place of a 1.1 slice,
+but the chip must time it with its own views and run its clock at 833 ps.
+
+The grade's layout carries 40 spare cell groups, which 1.0 and 1.1 lack
+(see the specification's power intent and test sections for how they are
+counted). ``shimmy_ilv_spares.csv`` among the grade's views lists each of the
+480 spare cells with its group, cell, place and supply. For a metal-only ECO,
+a spare's inputs must first be taken off the group's tie cell (TIELOx1), and
+a spare flip-flop that is put to use must be stitched into a scan chain. The 8
+groups inside PD_SW run on VDD_SW and serve the region's logic only.
+
+The grade's views are written by ``make grade-views`` into
+``build/grade_1200/views``. They are the same set as the block's (see
+Hand-off views) plus the spare list, and the mode constraints set the 833 ps
+period.
+
+.. list-table:: Release 1.1 (r22_eco1, s13) against 1.2 (g05)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 at 909 ps
+     - 1.2 at 833 ps
+   * - Setup slack, func and half, SS / TT / FF (ps)
+     - +31.0 / +153.0 / +217.2
+     - +27.9 / +124.6 / +168.5
+   * - Setup slack, shift, SS / TT / FF (ps)
+     - +679.3 / +756.7 / +800.3
+     - +594.9 / +675.1 / +720.3
+   * - Hold slack, SS / TT / FF (ps)
+     - +30.4 / +17.0 / +8.0 in every mode
+     - +12.5 / +10.1 / +8.6 in func and half, +12.5 / +10.1 / +7.5 in shift
+   * - Clock arrival at the port registers, SS / TT / FF (ps)
+     - 330.5 / 230.2 / 173.1
+     - 326.2 / 227.1 / 170.6
+   * - Port register skew at SS, clock pin slew at TT (ps)
+     - 24.3, 30.9
+     - 24.8, 23.1
+   * - Placed cells (without taps and fill) and synthesized cells
+     - 50,363 and 41,490
+     - 51,823 (480 of them spares) and 41,914
+   * - SLVT share
+     - 0%
+     - 5,642 of 51,823 cells, 10.9% (at most 28%)
+   * - Power at the workload
+     - 45.0 mW
+     - 49.1 mW
+   * - Drop VDD / VDD_SW / VSS at the specification's SRAM power (``make ir``, ``make grade-ir``)
+     - 0.97 / 1.40 / 1.03 % at 1.5 mW per SRAM
+     - 1.06 / 1.53 / 1.14 % at 1.64 mW per SRAM
+   * - Drop VDD / VDD_SW / VSS at the SRAMs' Liberty power
+     - 1.92 / 0.80 / 2.16 %
+     - 2.12 / 0.86 / 2.37 %
+   * - Strided workload, latency without contention
+     - 3.85 loads per cycle, 5 and 4 cycles
+     - 3.85 loads per cycle, 5 and 4 cycles of the 833 ps clock
+
+Port budgets on the grade's views (``make grade-port-budgets``, no driving
+cells at the ports, SS) are met by every group but one: the hold of
+``mem_rsp_data`` into the return buffers misses by 10.6 ps. Sign-off, with the
+specification's BUFx2 drivers at the ports, times the same paths at +12.5 ps
+at SS and +9.0 ps at FF. The chip's own timing of these inputs, with its
+real drivers, decides; a layout with more hold margin on them would close the
+gap in the views, and none was run for this release. The tightest other
+groups are ``mem_req_ready`` hold (+18.5 ps) and ``mem_rsp_tag`` hold
+(+21.2 ps).
+
+The drop bar is the specification's 3% at 1.25 times the workload's power,
+which is 2.4% at the workload's power, with each SRAM at 1.5 mW scaled to
+1.2 GHz (1.64 mW). At the SRAMs' Liberty power, which charges each port a
+fixed energy per clock edge and so grows with the clock, VSS comes within
+0.03 points of the bar. Integration should use the real memory's power
+before the bump map is frozen for a 1.2 GHz column.
+
 Hand-off views
 ==============
 

@@ -6,7 +6,7 @@ Each release of Shimmy-ILV is one routed layout of ``shimmy_ilv`` with a sign-of
 of its own, and every release builds from the same checkout. Release 1.0 is the layout r22 at
 1.1 GHz. Release 1.1 is r22 with ECO 1, the DROP_TAG register, as a functional ECO on r22's
 routed database (layout r22_eco1). The 1.2 GHz speed grade is a new full layout of release 1.1's
-function. It is in work and gets its section here once it is signed off.
+function at 1.2 GHz (layout g05).
 
 Release 1.0
 ===========
@@ -26,9 +26,13 @@ port's clock has its own gate, the reorder buffer's SRAMs stand two by two betwe
 columns, and the via stacks of the macro grids keep their M6 landing pads within the layer's
 width (runs/r21_drop_closure.rst, runs/r22_macro_grid_pads.rst).
 
-rtl/, tb/, sim/, design.json and every script that builds r22 are as they were at 1.0 (commit
-21eb3e9, and the lock holds the sources). ``make signoff`` therefore rebuilds r22 and signs it
-off before it builds the ECO, and release 1.0 stays buildable from any later checkout.
+rtl/, tb/, sim/ and design.json are as they were at 1.0 (commit 21eb3e9, and the lock holds the
+sources). The constraints and layout scripts have since taken the speed grade's settings (the
+functional period as a variable, spare cells, SLVT and port nets as options), each of which
+leaves the block's own build as it was. ``make signoff`` rebuilds r22 and signs it off before it
+builds the ECO, and the rebuilt final DEF equals release 1.0's byte for byte (checked at commits
+15c8463, d6a3e8f and 32a8f66 in the working build, and in run s16), so release 1.0 stays buildable from
+any later checkout.
 
 Sign-off runs
 -------------
@@ -292,3 +296,49 @@ Every item of release 1.0 stays open, with these additions:
   register reset synchronizer's bypass (acts only with ``test_mode`` high), channel 5's
   ``mem_rsp_ready`` one cycle early after the region's reset, and bank 6's queue read flag after
   reset or flush (runs/eco1_testbench.rst, review rows T-11 and T-12).
+
+Release 1.2
+===========
+
+What it is
+----------
+
+Release 1.2 is a 1.2 GHz speed grade of release 1.1: the same function (rtl/ with eco/rtl.patch),
+``clk`` at 833 ps in func and half, and every port budget unchanged in absolute time. It is a new
+full layout, g05, with release 1.0's outline, pins, pin order, supply straps and bump map, and 40
+spare cell groups. Its configuration is signoff/shimmy_ilv_1200.toml with the specification's
+limits in signoff/shimmy_ilv_1200.limits.toml.
+
+How it was built
+----------------
+
+``make grade`` patches a copy of the sources into build/grade_1200/src, whose design description
+carries the 833 ps clock, synthesizes it with the grade's constraints (constraints/grade_1200,
+which set the period and read the block's), and runs the block's flow with the grade's settings
+(flow/grade_1200.mk): spare cells after the scan stitch, SLVT for repair, and the nets between
+ports and their buffers kept through the repair after the clock tree. The floorplan, grid and
+clock tree settings are the block's.
+
+Closure took nine runs, each with a record in runs/: g01 (the block's settings at 833 ps, +4.0 ps
+in the flow's routed report), g02 (SLVT for repair and the spares, +32.1 ps, but a port without
+its buffer and floating spare clocks), g03 and g04 (useful skew on the queues' output stage,
+worse), g05 (port nets kept, +19.9 ps, the release), g06 (a tighter skew bound, no change), g07
+(the channels' ready timed late in the layout only, worse) and g08 and g09 (faster clock
+buffers, worse). The worst path of every run is a channel's ready into a bank queue's output
+stage, whose capture clock is early at SS and late at FF against the port's reference register,
+so its setup at SS and its hold at FF pull against each other.
+
+Sign-off runs
+-------------
+
+SIGNOFF_RUNS
+
+What stayed open
+----------------
+
+* The grade's hand-off views, timed without drivers at the ports, miss the hold of
+  ``mem_rsp_data`` into the return buffers by 10.6 ps at SS (review row G-8). Sign-off with the
+  specification's BUFx2 drivers gives those paths +12.5 ps.
+* The drop at the SRAMs' Liberty power comes to 2.37% on VSS against the 2.4% bar.
+* Everything open for 1.1 but the spare cells stays open.
+

@@ -13,6 +13,80 @@ stock blocks break too; those markers are counted, not judged. The draws overlap
 windows each one took was not worked out, so no figure is given for the share of the die that
 the draws cover together.
 
+Release 1.2 (g05)
+-----------------
+
+Eleven draws, all passed: the default draw of the whole sign-off run of g05
+(build/signoff/g1200_g05, 31,948 stock markers) and seeds 11 to 20, each with its own output
+folder, on g05's final DEF and GDS as ``make grade`` built them in the working tree at commit
+78c2b18 (``-D final=build/grade_1200/final_g05``). The same layout came out byte for byte from
+the committed settings afterwards. The draws ran two at a time beside other runs, so their times
+are longer than a draw alone takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Markers beyond stock rules
+     - Stock markers (rules)
+     - Time (s)
+   * - default (g05's sign-off run)
+     - PASS
+     - 0
+     - 31,948 (13)
+     - 2,295
+   * - seed 11
+     - PASS
+     - 0
+     - 33,417 (15)
+     - 1,286
+   * - seed 12
+     - PASS
+     - 0
+     - 31,739 (16)
+     - 1,361
+   * - seed 13
+     - PASS
+     - 0
+     - 32,291 (16)
+     - 1,171
+   * - seed 14
+     - PASS
+     - 0
+     - 31,005 (15)
+     - 1,146
+   * - seed 15
+     - PASS
+     - 0
+     - 32,208 (13)
+     - 1,220
+   * - seed 16
+     - PASS
+     - 0
+     - 33,396 (16)
+     - 1,159
+   * - seed 17
+     - PASS
+     - 0
+     - 33,506 (16)
+     - 1,325
+   * - seed 18
+     - PASS
+     - 0
+     - 37,050 (16)
+     - 1,369
+   * - seed 19
+     - PASS
+     - 0
+     - 33,876 (13)
+     - 1,277
+   * - seed 20
+     - PASS
+     - 0
+     - 33,599 (15)
+     - 1,117
+
 Release 1.1 (r22_eco1)
 ----------------------
 
