@@ -656,6 +656,12 @@ Cells are counted without the 12 SRAMs and the 5,218 tap cells, and include
 the 25 clock gates. The routed layout holds 382 clock buffers and no SLVT
 cell.
 
+The 1.2 GHz grade's layout g05 synthesizes to 41,914 cells with 9,227
+flip-flops (release 1.1's function, 37 flip-flops more than r22) and holds
+51,823 placed cells, among them the 480 spare cells (80 of them flip-flops),
+551 clock buffers and 5,642 SLVT cells (10.9%, all placed by repair). Its cell
+area is 7,266 um2, 56.6% of the core with the SRAMs.
+
 Floorplan
 =========
 
