@@ -331,7 +331,16 @@ so its setup at SS and its hold at FF pull against each other.
 Sign-off runs
 -------------
 
-SIGNOFF_RUNS
+- g05's first whole run (build/signoff/g1200_g05, commit 78c2b18): every check passed but the
+  record, which had no rows for the grade; its figures became the grade's rows in
+  runs/signoff.csv (commit e59d8ea).
+- s16, one ``make signoff`` in a clean clone of e59d8ea: ``SIGNOFF PASS shimmy_ilv_1200: 30
+  passed``, with the record, and the same figures as g05's run. The same run passed the block
+  (29) and the ECO (30), and rebuilt all three layouts byte for byte.
+- s17, ``--release`` on the same layout in the working tree: see runs/s16_signoff_1200.rst.
+
+The grade's figures against 1.1's are in the integration notes (Release 1.2: the 1.2 GHz grade)
+and the README.
 
 What stayed open
 ----------------
