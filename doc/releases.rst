@@ -337,7 +337,10 @@ Sign-off runs
 - s16, one ``make signoff`` in a clean clone of e59d8ea: ``SIGNOFF PASS shimmy_ilv_1200: 30
   passed``, with the record, and the same figures as g05's run. The same run passed the block
   (29) and the ECO (30), and rebuilt all three layouts byte for byte.
-- s17, ``--release`` on the same layout in the working tree: see runs/s16_signoff_1200.rst.
+- s16 ran every own check and both drop analyses of the grade too, all passed, and ended after
+  183 minutes with ``make signoff: 0 steps failed``.
+- s17, ``--release`` on the same layout in the working tree with nothing pending:
+  ``SIGNOFF PASS shimmy_ilv_1200: 30 passed`` (runs/s16_signoff_1200.rst).
 
 The grade's figures against 1.1's are in the integration notes (Release 1.2: the 1.2 GHz grade)
 and the README.

@@ -106,9 +106,49 @@ equals g05's from the working tree. So the scripts that now also build the grade
 
 The block's own checks and both its drop analyses passed with s13's figures (clamp power with
 7,714 always-on flip-flops, drop 0.97 / 1.40 / 1.03% and 1.92 / 0.80 / 2.16%), and so did the
-ECO's (7,751 flip-flops, chains 4, 5, 6 and 8 at 705, 705, 707 and 712). The block's lane ended at 22:05, 161 minutes after the start, with none of its steps failed.
-When this record was first written the ECO's drop analyses and the grade's own checks and drop
-analyses were still running; the lines below were added when the run ended.
+ECO's (7,751 flip-flops, chains 4, 5, 6 and 8 at 705, 705, 707 and 712). The block's lane ended at 22:05, 161 minutes after the start. The whole run ended at 22:28 and
+exited 0 with ``make signoff: 0 steps failed, 183 minutes``, every lane with none failed.
+
+The grade's own checks passed as they had on g05 in the working tree: floorplan (SLVT 6.2% at
+placement), pin order, equivalence (eqcheck exit 0), reset X, clamp simulation and the
+power-aware clamp simulation (7,815 always-on flip-flops), UPF,
+scan shift (9,223 flip-flops in 16 chains), boundary, cells (SLVT 5,642 of 51,823, 10.9%),
+clock skew at SS, TT and FF (80 spare flops tied off), the clamp multicycle checks, and the
+stacked-slice trace and DRC:
+
+.. code-block:: text
+
+   PASS cells: utilization 56.6% (7265 um2 cells and 3371 um2 macros in 18801 um2 of core), SLVT 5642 of 51823 cells, 10.9% (at most 28%)
+   PASS stack_drc: all 12703 markers of the seam window are also in one slice's edge windows
+   PASS ir VDD: 7.44 mV (1.06 %, limit 2.4 %) at row offset 32.000 um, at (17.1720, 105.5700) um, SRAMs 1.64 mW
+   PASS ir VDD_SW: 10.68 mV (1.53 %, limit 2.4 %) at row offset 24.000 um, at (166.6380, 90.9600) um, SRAMs 1.64 mW
+   PASS ir VSS: 7.98 mV (1.14 %, limit 2.4 %) at row offset 32.000 um, at (145.8540, 90.5760) um, SRAMs 1.64 mW
+   PASS ir VSS: 16.59 mV (2.37 %, limit 2.4 %) at row offset 32.000 um, at (38.3820, 90.5760) um, SRAMs at their Liberty power
+
+The always-on flip-flop count of the clamp simulations, 7,815, is 1.1's 7,751 and the 64 spare
+flip-flops of the 32 always-on groups. At the SRAMs' Liberty power VSS comes within 0.03 points
+of the bar.
+
+s17: release run of the grade
+-----------------------------
+
+``signoff run signoff/shimmy_ilv_1200.toml -j 3 --release`` in the working tree at commit
+e59d8ea, on the grade's final folder, which equals s16's byte for byte, with nothing pending:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 11225 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS shimmy_ilv_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It ran beside s16, so its exception audit took three hours.
+
+Bad inputs
+----------
+
+``make check-cases-views`` with the grade's settings failed all six bad views as it must, the new
+SPEF without its first net among them (``FAIL views: shimmy_ilv.spef leaves 1 drivers with loads
+without parasitics``).
 
 CI rehearsal
 ------------

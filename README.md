@@ -54,7 +54,7 @@ e59d8ea that rebuilt every layout (r22's final DEF byte for byte release 1.0's, 
 and the grade's g05's) and ran the three levels side by side (runs/s16_signoff_1200.rst):
 - `shimmy_ilv` (release 1.0, r22): SIGNOFF PASS, 29 checks, as in s10, s12, s13 and s15 and the release run s11.
 - `shimmy_ilv_eco1` (release 1.1, r22_eco1): SIGNOFF PASS, 30 checks, as in s13 and s15 and the release run s14.
-- `shimmy_ilv_1200` (release 1.2, g05): SIGNOFF PASS, 30 checks with the record. The release run s17 (`--release`, nothing pending) on the same layout was still running when this was written.
+- `shimmy_ilv_1200` (release 1.2, g05): SIGNOFF PASS, 30 checks with the record. The release run s17 (`--release`, nothing pending) on the same layout gave SIGNOFF PASS, 30 checks.
 
 Open (doc/releases.rst and the known limits in doc/integration.rst give the details):
 - The grade's hand-off views, timed without drivers at the ports, miss the hold of `mem_rsp_data` by 10.6 ps at SS (review row G-8); sign-off with the specification's drivers meets it.
@@ -85,7 +85,7 @@ every tool is on the path, and then runs the test command `make ci`.
 
 `make help` lists the main targets, and tools/tools.mk and scripts/checks.mk hold the rest. A
 whole sign-off run takes 50 to 60 minutes alone, most of it the timing exception audit, and
-`make signoff` runs three side by side (in s16 the block's lane ended after 161 minutes; the grade's own checks were still running when this was written).
+`make signoff` runs three side by side (183 minutes in s16, with every own check and drop analysis of all three).
 
 The grade's bench reads the ECO's patched sources with the clock at 833 ps in its own design
 description, so CI runs it beside the ECO's.
