@@ -665,7 +665,7 @@ The grade's views are written by ``make grade-views`` into
 Hand-off views) plus the spare list, and the mode constraints set the 833 ps
 period.
 
-.. list-table:: Release 1.1 (r22_eco1, s13) against 1.2 (g05)
+.. list-table:: Release 1.1 (r22_eco1, s13) against 1.2 (g05, s16)
    :header-rows: 1
 
    * - Figure
