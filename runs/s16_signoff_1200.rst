@@ -150,6 +150,15 @@ Bad inputs
 SPEF without its first net among them (``FAIL views: shimmy_ilv.spef leaves 1 drivers with loads
 without parasitics``).
 
+The first whole ``make check-cases`` with the grade's settings (in the working tree, on g05)
+saw its first 14 bad inputs fail as they must, the spare flop in a chain and the bad DROP_TAG
+patch among them, and then stopped on ``bad_clamp_multicycle``: its recipe swapped the block's
+``rtl/ilv_csr.v`` for the bad copy by name, which matched nothing in the grade's patched sources,
+so the simulator compiled no design and the case failed for the wrong reason. The recipe now
+takes the register block's file from the sources being checked (scripts/checks.mk), and the case
+then failed as it must on both the block's and the grade's sources (``FAIL clamp_multicycle:
+region in use at a change of the clamp register``). CASES_RERUN
+
 CI rehearsal
 ------------
 

@@ -283,9 +283,9 @@ check-cases-ci:
 	@mkdir -p $(CHECKS)/cases
 	sed -f tests/cases/bad_floorplan_rotated_macro.sed $(PLACED_DEF) > $(CHECKS)/cases/rotated_macro.def
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/cases/rotated_macro.def FLOW_CONFIG=flow/config.mk \
-		TOP_RTL=rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/rotated_macro.log,bad_floorplan_rotated_macro,macros)
+		TOP_RTL=$(SOURCE_DIR)/rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/rotated_macro.log,bad_floorplan_rotated_macro,macros)
 	$(call expect_failure,CHECK_DEF=$(PLACED_DEF) FLOW_CONFIG=tests/cases/bad_floorplan_config.mk \
-		TOP_RTL=rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/config.log,bad_floorplan_config,routing_layers)
+		TOP_RTL=$(SOURCE_DIR)/rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/config.log,bad_floorplan_config,routing_layers)
 	sed -f tests/cases/bad_floorplan_spare_in_chain.sed $(PLACED_DEF) > $(CHECKS)/cases/spare_in_chain.def
 	$(call expect_failure,CHECK_DEF=$(CHECKS)/cases/spare_in_chain.def FLOW_CONFIG=flow/config.mk \
 		TOP_RTL=$(SOURCE_DIR)/rtl/shimmy_ilv.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl,$(CHECKS)/cases/spare_in_chain.log,bad_floorplan_spare_in_chain,scan_chains)
@@ -297,12 +297,15 @@ check-cases-ci:
 	$(call expect_failure,EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(EQUIVALENCE) $(CHECKS)/cases/bad_gate.v $(SYNTH_STAGES) $(CHECKS)/cases/equivalence,$(CHECKS)/cases/equivalence.log,bad_equivalence_gate,not equivalent)
 
+# The register block's source among the sources checked (a patched copy's for an ECO or a grade)
+CSR_SOURCE = $(filter %rtl/ilv_csr.v,$(SOURCE_FILES))
+
 check-cases: check-cases-ci $(CELL_SHIMS) $(FINAL_NETLIST) check-scan-shift $(POWER_CELLS) $(POWER_NETLIST) $(NETLIST_UPF)
 	@mkdir -p $(CHECKS)/cases
 	@mkdir -p $(CHECKS)/cases/clamp_multicycle
-	sed -f tests/cases/bad_clamp_multicycle.sed rtl/ilv_csr.v > $(CHECKS)/cases/clamp_multicycle/ilv_csr.v
+	sed -f tests/cases/bad_clamp_multicycle.sed $(CSR_SOURCE) > $(CHECKS)/cases/clamp_multicycle/ilv_csr.v
 	$(call expect_failure,SIM_THREADS=2 $(SIMULATE) $(CHECKS)/cases/clamp_multicycle/sim.log clamp_multicycle --top check_clamp_multicycle_tb \
-		$(subst rtl/ilv_csr.v,$(CHECKS)/cases/clamp_multicycle/ilv_csr.v,$(SIM_RTL)) tb/ilv_ref_model.sv \
+		$(subst $(CSR_SOURCE),$(CHECKS)/cases/clamp_multicycle/ilv_csr.v,$(SIM_RTL)) $(SOURCE_DIR)/tb/ilv_ref_model.sv \
 		tests/cases/check_clamp_multicycle_tb.sv,$(CHECKS)/cases/clamp_multicycle.log,bad_clamp_multicycle,change of the clamp register)
 	@mkdir -p $(CHECKS)/cases/clamp_multicycle_netlist
 	sed -f tests/cases/bad_clamp_multicycle_netlist.sed $(FINAL_NETLIST) > $(CHECKS)/cases/clamp_multicycle_netlist/netlist.v
@@ -310,7 +313,7 @@ check-cases: check-cases-ci $(CELL_SHIMS) $(FINAL_NETLIST) check-scan-shift $(PO
 		$(CHECKS)/cases/clamp_multicycle_netlist/clamp_multicycle_probes.svh
 	$(call expect_failure,SIM_THREADS=2 $(SIMULATE) $(CHECKS)/cases/clamp_multicycle_netlist/sim.log clamp_multicycle \
 		--top check_clamp_multicycle_tb -initreg random:1 +define+NETLIST +incdir+$(CHECKS)/cases/clamp_multicycle_netlist \
-		$(SIM_COMMON) $(SIM_CELLS) $(CHECKS)/cases/clamp_multicycle_netlist/netlist.v tb/ilv_ref_model.sv \
+		$(SIM_COMMON) $(SIM_CELLS) $(CHECKS)/cases/clamp_multicycle_netlist/netlist.v $(SOURCE_DIR)/tb/ilv_ref_model.sv \
 		tests/cases/check_clamp_multicycle_tb.sv,$(CHECKS)/cases/clamp_multicycle_netlist.log,bad_clamp_multicycle_netlist,change of the clamp register)
 	sed -f tests/cases/bad_reset_x_synchronizer.sed $(FINAL_NETLIST) > $(CHECKS)/cases/reset_x.v
 	$(call expect_failure,$(SIMULATE) $(CHECKS)/cases/reset_x/sim.log reset_x --top check_reset_x_tb $(SIM_COMMON) $(SIM_CELLS) \
