@@ -157,7 +157,7 @@ patch among them, and then stopped on ``bad_clamp_multicycle``: its recipe swapp
 so the simulator compiled no design and the case failed for the wrong reason. The recipe now
 takes the register block's file from the sources being checked (scripts/checks.mk), and the case
 then failed as it must on both the block's and the grade's sources (``FAIL clamp_multicycle:
-region in use at a change of the clamp register``). CASES_RERUN
+region in use at a change of the clamp register``). A second whole run with the fix was started at 22:52; its result follows when it ends.
 
 CI rehearsal
 ------------
