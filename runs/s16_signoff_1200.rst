@@ -157,7 +157,7 @@ patch among them, and then stopped on ``bad_clamp_multicycle``: its recipe swapp
 so the simulator compiled no design and the case failed for the wrong reason. The recipe now
 takes the register block's file from the sources being checked (scripts/checks.mk), and the case
 then failed as it must on both the block's and the grade's sources (``FAIL clamp_multicycle:
-region in use at a change of the clamp register``). A second whole run with the fix (from 22:52) saw 25 bad inputs fail as they must, the clamp
+region in use at a change of the clamp register``). A second whole run with the fix (from 22:52) saw 17 bad inputs fail as they must, the clamp
 multicycle cases on the RTL and the netlist among them, and then ``bad_clamp_open_gate``
 reported ``the check passed on a bad input``: its edit names the clamp ``u_clamp.u_and[4]`` as an
 RVT or LVT AND2, and in g05 repair had made that clamp SLVT, so the edit planted nothing. The
