@@ -162,7 +162,7 @@ multicycle cases on the RTL and the netlist among them, and then ``bad_clamp_ope
 reported ``the check passed on a bad input``: its edit names the clamp ``u_clamp.u_and[4]`` as an
 RVT or LVT AND2, and in g05 repair had made that clamp SLVT, so the edit planted nothing. The
 two clamp power cases had the same pattern. All three now match SLVT as well (tests/cases), and
-on g05's netlists each plants its fault. A third run of the remaining cases was started at 23:22; its result follows.
+on g05's netlists each plants its fault. The third run repeated the cases of the main recipe (the CI, stack, view and ECO cases had passed in the second) and every one failed as it must, among them ``bad_clamp_open_gate`` (``FAIL clamp_sim: unknown in 136 of 136 samples``), both clamp power cases, the boundary, netlist-against-DEF, SLVT share and clock skew cases: with the second run, all 26 bad inputs fail as they must on the grade.
 
 CI rehearsal
 ------------
