@@ -9,7 +9,7 @@ B-17 are faults that the runs found while the design was built, and T-1 to
 T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
-of release 1.0. G-1 to G-8 are the faults that the 1.2 GHz grade's new layout met, in its
+of release 1.0. G-1 to G-9 are the faults that the 1.2 GHz grade's new layout met, in its
 scripts, its checks and the hand-off views of 1.0 and 1.1. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
@@ -770,3 +770,14 @@ checks and drop on the ECO's files.
        figure by 1 ps only. The integration notes state the figure.
      - ``make grade-port-budgets`` on g05's views: FAIL, ``mem_rsp_data``
        hold -10.6 ps, every other group met.
+   * - G-9
+     - Three bad inputs assumed the block: the clamp multicycle case swapped
+       the block's ``rtl/ilv_csr.v`` by name, so on a patched copy it
+       compiled no design, and the clamp and clamp power cases edited the
+       clamp ``u_and[4]`` only as an RVT or LVT cell, which repair had made
+       SLVT in the grade, so they planted nothing.
+     - serious
+     - The cases take the sources being checked and match any threshold
+       voltage (scripts/checks.mk, tests/cases).
+     - ``make check-cases`` with the grade's settings: all 26 bad inputs
+       fail as they must (runs/s16_signoff_1200.rst).
