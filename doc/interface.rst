@@ -431,6 +431,10 @@ them and to read-only registers are ignored, and bits not listed read 0.
        [15] VALID, 1 exactly while DROPPED is not 0, in every cycle and
        also while DROPPED is saturated. TAG reads 0 while VALID is 0. Later
        drops leave TAG unchanged until the next clear.
+   * - 0x07
+     - REVISION
+     - RO
+     - New in release 1.3. 0x0000_0001. Releases 1.0 to 1.2 read 0 here.
 
 A clean BIST run in four-bank mode reads BIST_PASS = 0xF0F, and in eight-bank
 mode 0xFFF. BIST_DONE is set when a run ends and stays set until the next
@@ -448,6 +452,30 @@ all eight banks for every load accepted after the acknowledge. Loads accepted
 before the switch are all delivered before it, so no load ever straddles a
 change of the mapping. In four-bank mode ``mem_rsp`` transfers on channels 4
 to 7 never complete.
+
+From release 1.3 the slice keeps channels 4 to 7 from taking a return in the
+cycles around each change of the clamps. Let *D* be the first edge at which
+the sequencer finds the slice drained in a switch to four banks, and *C* the
+edge at which the clamps close.
+
+* ``mem_rsp_ready`` of channels 4 to 7 is low from the cycle after *D* on, so
+  no return is taken on them at edge *D* + 1 or later. The clamps then keep
+  it low for as long as the mode is four banks.
+* The clamps close at the first edge after *D* at which no return of
+  channels 4 to 7 is waiting in the slice for the return crossbar. That is
+  *C* = *D* + 1 when none was taken in the last cycles before *D*, one cycle
+  later than in release 1.2, and a few cycles later after returns taken up
+  to edge *D*.
+* Going to eight banks, the return buffers of channels 4 to 7 leave reset at
+  the edge *O* at which the clamps open, so ``mem_rsp_ready`` stays low until
+  after edge *O* + 1 and the first return can be taken at edge *O* + 2. This
+  is unchanged from release 1.2.
+
+No return is therefore taken on channels 4 to 7 at edges *C* and *C* + 1 of a
+close, nor at *O* and *O* + 1 of an open. Returns of loads are never held
+off, since every load has been delivered by *D*. A return taken at edge *D*
+or earlier is handled as at any other time. BIST does not change the clamps
+and holds nothing off.
 
 Where requests meet
 ===================
@@ -483,8 +511,17 @@ Where requests meet
        handshake. DROPPED counts it and no lane output changes. If the lane
        gives that slot to a new load first, the return is taken as the new
        load's data, which is why a controller must never return a tag it does
-       not owe. On channels 4 to 7 during a mode change such a return also
-       breaks the timing of the clamps (see the integration notes).
+       not owe. In releases 1.0 to 1.2, such a return on channels 4 to 7
+       during a mode change also breaks the timing of the clamps (see the
+       integration notes).
+   * - A return offered on channels 4 to 7 in the cycles around a change of
+       the clamps (release 1.3)
+     - Not taken from the cycle after the drain of a switch to four banks
+       until the mode changes back, and not before the second cycle after
+       the clamps open (see Mode changes). The controller sees
+       ``mem_rsp_ready`` low and keeps the return valid. A return taken up
+       to the drain is dropped and counted if it is not owed, and the
+       clamps wait until it has left the channel's return buffer.
    * - A return of an outstanding tag on a channel other than the one that
        issued it
      - Taken as that load's data. The slice does not check the channel.
