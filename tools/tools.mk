@@ -447,3 +447,56 @@ eco-picture: $(ECO_FINAL)/final.def
 	IMAGE_HIGHLIGHT='eco1* u_csr.drop_tag* g_rob*.u_rob.dropped_slot*' \
 	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -exit flow/layout_picture.tcl > $(ECO_RUN_DIR)/logs/layout_picture.log 2>&1
+
+# ECO 2: a metal-only change on the 1.2 GHz grade's routed layout. scripts/eco2_spares.py maps
+# eco/eco2/gates.tsv onto free spare cells of the start run; the router joins them on its final
+# database (flow/eco2_connect.tcl), routes the touched nets on M1 to M5 in a scratch session that
+# holds every other wire (flow/eco_route.tcl), and scripts/def_splice.py copies only that wiring
+# into the DEF. The result is the ECO run's routed database; the flow's final stage and GDS then
+# run in the ECO run's folder (make eco2 in the Makefile). Keyed on content like every stage.
+ECO2_BASE := g05
+ECO2_RUN := $(ECO2_BASE)_eco2
+ECO2_BASE_DIR := $(PROJECT_DIR)/build/flow/$(ECO2_BASE)
+ECO2_RUN_DIR := $(PROJECT_DIR)/build/flow/$(ECO2_RUN)
+ECO2_ROUTE_LAYER ?= M5
+ECO2_INPUTS := eco/eco2/gates.tsv scripts/eco2_spares.py flow/eco2_connect.tcl flow/eco_route.tcl \
+	scripts/def_splice.py flow/eco2_database.tcl
+
+# The ECO run's own make calls (RUN=$(ECO2_RUN)) take its routed database as made
+ifneq ($(RUN),$(ECO2_RUN))
+.PHONY: eco2-route eco2-keys
+$(ECO2_RUN_DIR)/keys/eco2.key: $(ECO2_BASE_DIR)/results/6_final.def eco2-keys
+	@mkdir -p $(ECO2_RUN_DIR)/keys
+	$(call write_key,$(ECO2_BASE_DIR)/results/6_final.odb $(ECO2_BASE_DIR)/results/6_final.def $(ECO2_INPUTS),$(ECO2_ROUTE_LAYER) $(shell $(LAYPNR) -version))
+
+$(ECO2_RUN_DIR)/results/5_route.odb: $(ECO2_RUN_DIR)/keys/eco2.key
+	rm -rf $(ECO2_RUN_DIR)/results $(ECO2_RUN_DIR)/logs $(ECO2_RUN_DIR)/reports $(ECO2_RUN_DIR)/objects $(ECO2_RUN_DIR)/eco2
+	mkdir -p $(ECO2_RUN_DIR)/results $(ECO2_RUN_DIR)/logs $(ECO2_RUN_DIR)/reports $(ECO2_RUN_DIR)/objects $(ECO2_RUN_DIR)/eco2
+	cp $(ECO2_BASE_DIR)/objects/fakeregfile_128x64.lef $(ECO2_RUN_DIR)/objects/
+	cp $(ECO2_BASE_DIR)/results/5_route.sdc $(ECO2_RUN_DIR)/results/5_route.sdc
+	python3 scripts/eco2_spares.py --gates eco/eco2/gates.tsv --netlist $(ECO2_BASE_DIR)/results/6_final.v \
+		--def $(ECO2_BASE_DIR)/results/6_final.def --tcl $(ECO2_RUN_DIR)/eco2/patch.tcl \
+		--csv $(ECO2_RUN_DIR)/eco2/spares_used.csv > $(ECO2_RUN_DIR)/eco2/summary.txt
+	@cat $(ECO2_RUN_DIR)/eco2/summary.txt
+	DB_IN=$(ECO2_BASE_DIR)/results/6_final.odb ECO_PATCH=$(ECO2_RUN_DIR)/eco2/patch.tcl \
+	ROUTE_NETS=$(ECO2_RUN_DIR)/eco2/route_nets.txt DEF_OUT=$(ECO2_RUN_DIR)/eco2/connected.def \
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/eco2_connect.tcl > $(ECO2_RUN_DIR)/logs/5_1_connect.log 2>&1 \
+		|| { tail -5 $(ECO2_RUN_DIR)/logs/5_1_connect.log; exit 1; }
+	DEF_IN=$(ECO2_RUN_DIR)/eco2/connected.def ROUTE_NETS=$(ECO2_RUN_DIR)/eco2/route_nets.txt \
+	MAX_LAYER=$(ECO2_ROUTE_LAYER) DEF_OUT=$(ECO2_RUN_DIR)/eco2/scratch.def REPORTS_DIR=$(ECO2_RUN_DIR)/reports \
+	ADDITIONAL_LEFS=$(ECO2_RUN_DIR)/objects/fakeregfile_128x64.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/eco_route.tcl > $(ECO2_RUN_DIR)/logs/5_2_route.log 2>&1 \
+		|| { tail -5 $(ECO2_RUN_DIR)/logs/5_2_route.log; exit 1; }
+	python3 scripts/def_splice.py --edited $(ECO2_RUN_DIR)/eco2/connected.def --routed $(ECO2_RUN_DIR)/eco2/scratch.def \
+		--nets $(ECO2_RUN_DIR)/eco2/route_nets.txt --max-layer $(ECO2_ROUTE_LAYER) \
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(ECO2_RUN_DIR)/eco2/routed.def
+	DEF_IN=$(ECO2_RUN_DIR)/eco2/routed.def DB_OUT=$@.tmp REGISTER_FILE_LEF=$(ECO2_RUN_DIR)/objects/fakeregfile_128x64.lef \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/eco2_database.tcl > $(ECO2_RUN_DIR)/logs/5_3_database.log 2>&1 \
+		|| { tail -5 $(ECO2_RUN_DIR)/logs/5_3_database.log; exit 1; }
+	mv $@.tmp $@
+
+eco2-route: $(ECO2_RUN_DIR)/results/5_route.odb
+
+eco2-keys:
+endif
