@@ -139,6 +139,48 @@ grade-picture: grade
 	$(MAKE) --no-print-directory layout-picture $(GRADE_SETTINGS) IMAGE_OUT=$(CURDIR)/doc/images/layout_1200.png \
 		IMAGE_HIGHLIGHT='*u_spares.g*'
 
+# ECO 2 on the grade: a metal-only change on g05's routed layout, built from its spare cells.
+# Its sources are the grade's with eco/eco2/*.patch applied after ECO 1's patches.
+ECO2_CONFIG := signoff/shimmy_ilv_1200_eco2.toml
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+
+.PHONY: eco2-source eco2-bench
+
+eco2-source:
+	python3 scripts/eco_source.py --out $(ECO2_SRC) --clock-period-ns 0.833 \
+		--flow-sdc constraints/grade_1200/func.sdc $(ECO2_PATCHES)
+
+eco2-bench: eco2-source
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/eco2_bench
+
+# The layout: the ECO step writes the ECO run's routed database, which make is told not to rebuild
+# from a global route of its own, and the run's synthesis of the patched copy is the netlist that
+# sign-off's equivalence check compares with.
+ECO2_SETTINGS = GRADE=1200 RUN=$(ECO2_RUN) DESIGN_JSON=$(ECO2_SRC)/design.json CONSTRAINTS=$(GRADE_CONSTRAINTS) \
+	FINAL_DIR=$(CURDIR)/$(ECO2_DIR)/final VIEWS_DIR=$(CURDIR)/$(ECO2_DIR)/views
+ECO2_CHECK_SETTINGS = $(ECO2_SETTINGS) CHECKS=$(ECO2_DIR)/checks SOURCE_DIR=$(ECO2_SRC) \
+	SYNTH_STAGES=build/flow/$(ECO2_RUN)/synth/stages FINAL_DEF=$(ECO2_DIR)/final/final.def \
+	STACK_GDS=$(ECO2_DIR)/final/final.gds FINAL_SPEF=$(ECO2_DIR)/views/$(notdir $(FINAL_SPEF))
+ECO2_KEEP = -o $(ECO2_RUN_DIR)/results/5_route.odb
+
+.PHONY: eco2 eco2-views eco2-checks eco2-ir
+
+eco2: eco2-source
+	$(MAKE) --no-print-directory eco2-route
+	$(MAKE) --no-print-directory synth gds $(ECO2_SETTINGS) $(ECO2_KEEP)
+
+eco2-views: eco2
+	$(MAKE) --no-print-directory views $(ECO2_CHECK_SETTINGS) $(ECO2_KEEP)
+
+eco2-checks: eco2-source
+	$(MAKE) --no-print-directory checks $(ECO2_CHECK_SETTINGS) $(ECO2_KEEP)
+
+eco2-ir: eco2
+	$(MAKE) --no-print-directory ir $(ECO2_SETTINGS) $(ECO2_KEEP) IR_SOURCE_DIR=$(ECO2_SRC) IR_PERIOD_NS=0.833 \
+		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
+
 # Whole flow to GDS and the hand-off views, then sign-off and the project's own checks of the
 # block, its ECO and the 1.2 GHz grade. The block's layout comes first, since the ECO starts from
 # it and the grade's sign-off compares its outline and pins with it. The three levels then run

@@ -458,14 +458,13 @@ cycles around each change of the clamps. Let *D* be the first edge at which
 the sequencer finds the slice drained in a switch to four banks, and *C* the
 edge at which the clamps close.
 
-* ``mem_rsp_ready`` of channels 4 to 7 is low from the cycle after *D* on, so
-  no return is taken on them at edge *D* + 1 or later. The clamps then keep
-  it low for as long as the mode is four banks.
-* The clamps close at the first edge after *D* at which no return of
+* ``mem_rsp_ready`` of channels 4 to 7 is low from the cycle after *D* + 1 on,
+  so no return is taken on them at edge *D* + 2 or later. The clamps then
+  keep it low for as long as the mode is four banks.
+* The clamps close at the first edge after *D* + 1 at which no return of
   channels 4 to 7 is waiting in the slice for the return crossbar. That is
-  *C* = *D* + 1 when none was taken in the last cycles before *D*, one cycle
-  later than in release 1.2, and a few cycles later after returns taken up
-  to edge *D*.
+  *C* = *D* + 2 when none was taken in the last cycles up to *D* + 1, two
+  cycles later than in release 1.2, and a few cycles later otherwise.
 * Going to eight banks, the return buffers of channels 4 to 7 leave reset at
   the edge *O* at which the clamps open, so ``mem_rsp_ready`` stays low until
   after edge *O* + 1 and the first return can be taken at edge *O* + 2. This
@@ -473,9 +472,9 @@ edge at which the clamps close.
 
 No return is therefore taken on channels 4 to 7 at edges *C* and *C* + 1 of a
 close, nor at *O* and *O* + 1 of an open. Returns of loads are never held
-off, since every load has been delivered by *D*. A return taken at edge *D*
-or earlier is handled as at any other time. BIST does not change the clamps
-and holds nothing off.
+off, since every load has been delivered by *D*. A return taken at edge
+*D* + 1 or earlier is handled as at any other time. BIST does not change the
+clamps and holds nothing off.
 
 Where requests meet
 ===================
@@ -516,12 +515,12 @@ Where requests meet
        integration notes).
    * - A return offered on channels 4 to 7 in the cycles around a change of
        the clamps (release 1.3)
-     - Not taken from the cycle after the drain of a switch to four banks
-       until the mode changes back, and not before the second cycle after
-       the clamps open (see Mode changes). The controller sees
-       ``mem_rsp_ready`` low and keeps the return valid. A return taken up
-       to the drain is dropped and counted if it is not owed, and the
-       clamps wait until it has left the channel's return buffer.
+     - Not taken from the second cycle after the drain of a switch to four
+       banks until the mode changes back, and not before the second cycle
+       after the clamps open (see Mode changes). The controller sees
+       ``mem_rsp_ready`` low and keeps the return valid. A return taken
+       before is dropped and counted if it is not owed, and the clamps wait
+       until it has left the channel's return buffer.
    * - A return of an outstanding tag on a channel other than the one that
        issued it
      - Taken as that load's data. The slice does not check the channel.

@@ -37,7 +37,8 @@ foreach pin_name {wclk rclk} {
     set sinks [concat $sinks [get_pins -quiet *u_macro/$pin_name]]
 }
 
-# Spare flops have their clocks tied off and are counted apart
+# Free spare flops have their clocks tied off and are counted apart; a spare flop that an ECO
+# uses is a sink like any other
 set groups [dict create]
 set unclocked {}
 set spares 0
@@ -48,7 +49,7 @@ foreach pin $sinks {
         continue
     }
     dict set seen $name 1
-    if {[string match *u_spares.g* $name]} {
+    if {[string match *u_spares.g* $name] && [string match *tie_low* [get_full_name [get_nets -of_objects $pin]]]} {
         incr spares
         continue
     }

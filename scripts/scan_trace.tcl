@@ -38,13 +38,23 @@ proc chain_loads {net} {
     return $found
 }
 
-# Spare flops (u_spares) stay out of the chains and are counted apart
+# A spare flop is free while its data input hangs on its group's tie net
+proc free_spare {inst} {
+    if {![string match *u_spares.g* [$inst getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    return [expr {$net == "NULL" || [string match *tie_low* [$net getName]]}]
+}
+
+# Free spare flops stay out of the chains and are counted apart; a spare that an ECO uses is a
+# scan flop like any other
 proc trace_scan_chains {block} {
     set all_scan_flops 0
     set spare_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
-            if {[string match *u_spares.g* [$inst getName]]} {
+            if {[free_spare $inst]} {
                 incr spare_flops
             } else {
                 incr all_scan_flops
@@ -74,8 +84,8 @@ proc trace_scan_chains {block} {
                 }
                 break
             }
-            if {[string match *u_spares.g* [$target getName]]} {
-                lappend chain_faults "chain $c holds the spare flop [$target getName]"
+            if {[free_spare $target]} {
+                lappend chain_faults "chain $c holds the free spare flop [$target getName]"
             }
             incr length
             set net [[$target findITerm QN] getNet]

@@ -74,8 +74,9 @@ from drivers with loads."
 puts $output ""
 if {[file exists [file join $views_dir shimmy_ilv_spares.csv]]} {
     puts $output "shimmy_ilv_spares.csv lists every spare cell with its group, cell, lower left corner (um),
-orientation and supply. Each group's inputs, flop clocks included, hang on the group's own tie
-cell (TIELOx1), and no spare is in a scan chain."
+orientation, supply and whether a metal-only ECO uses it (yes once its output drives a pin, tie
+for the group's tie cell). The inputs of free spares, flop clocks included, hang on the group's
+own tie cell (TIELOx1), and no free spare is in a scan chain."
     puts $output ""
 }
 puts $output "The Liberty models (functional mode, SS and FF) and the mode constraints leave out the

@@ -84,7 +84,7 @@ reason = "every writable field is one bit wide (CTRL, BIST, DROPPED clear), so t
 [frozen]
 start = "build/grade_1200/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8", "V9"]
+layers = ["V5", "M6", "M7", "M8", "M9", "V6", "V7", "V8", "V9"]
 except = ["u_spares.g*_sdfh*"]
 reason = "ECO 2 reconnects spare cells of g05 by metal only; the spare flip-flops that it uses take their clock from a leaf net of clk's tree and become sinks of it"
 

@@ -44,7 +44,7 @@
 +    output reg        queue_flush,
 +
 +    input             region_returns_idle,
-+    output wire       return_hold_next
++    output reg        return_hold
  );
  
      localparam ADDR_CTRL      = 6'h00;
@@ -64,28 +64,30 @@
              default:        read_value = 32'd0;
          endcase
      end
-@@ -133,6 +138,20 @@
+@@ -133,6 +138,22 @@
      reg        run_bist;
      reg  [3:0] count;
  
-+    // Returns of channels 4 to 7 are held off from the cycle after the slice has drained for a
-+    // close until the clamps have closed, and the clamps close only once the region's return
-+    // entries have reached the crossbar. The clamp register's two-cycle paths rest on the region
-+    // being idle in the cycles around the change.
-+    reg        return_hold;
++    // Returns of channels 4 to 7 are held off once the slice has drained for a close, until the
++    // clamps have closed. The return buffers see the hold a cycle later. The clamps close only
++    // in a cycle after one in which the buffers already held off and the region's return entries
++    // were empty, so that none is taken or waiting around the change, on which the clamp
++    // register's two-cycle paths rest. The empty condition is registered by the clamps because
++    // it comes from the far side of the block.
++    reg        return_hold_seen;
++    reg        close_ready;
 +    wire       closing = eight_banks & ~run_bist;
-+    wire       close_ready = return_hold & region_returns_idle;
-+
-+    assign return_hold_next = ~rst & (state == DRAIN) & (return_hold | (lanes_idle & rob_empty & closing));
 +
 +    always @(posedge clk) begin
-+        return_hold <= return_hold_next;
++        return_hold <= ~rst & (state == DRAIN) & (return_hold | (lanes_idle & rob_empty & closing));
++        return_hold_seen <= return_hold;
++        close_ready <= return_hold_seen & region_returns_idle;
 +    end
 +
      always @(posedge clk) begin
          if (rst) begin
              state <= IDLE;
-@@ -187,8 +206,10 @@
+@@ -187,8 +208,10 @@
                              bist_start <= 1'b1;
                              state <= BIST_GO;
                          end else if (eight_banks) begin
@@ -123,7 +125,7 @@
      wire        region_reset;
      wire        bist_start;
      wire        queue_flush;
-+    wire        return_hold_next;
++    wire        return_hold;
 +    wire        region_returns_idle;
  
      ilv_csr u_csr (
@@ -135,7 +137,7 @@
 -        .queue_flush         (queue_flush)
 +        .queue_flush         (queue_flush),
 +        .region_returns_idle (region_returns_idle),
-+        .return_hold_next    (return_hold_next)
++        .return_hold         (return_hold)
      );
  
      // BIST broadcast
@@ -151,7 +153,7 @@
          .clk           (region_clk),
          .rst           (region_rst),
          .test_enable   (scan_en),
-+        .return_hold   (return_hold_next),
++        .return_hold   (return_hold),
          .in_valid      (bank_valid[7:4]),
          .in_row        (bank_row[8*32-1:4*32]),
          .in_tag        (bank_tag[8*9-1:4*9]),
