@@ -715,6 +715,39 @@ gap in the views, and none was run for this release. The tightest other
 groups are ``mem_req_ready`` hold (+18.5 ps) and ``mem_rsp_tag`` hold
 (+21.2 ps).
 
+So the parent must hold ``mem_rsp_data`` at the slice's pins for at least
+the time below after each clock edge. The figures were timed on the grade's
+hand-off views of g05 (its netlist, parasitics and func constraints, one
+corner a session, TT with the kit's typical cells). With an ideal edge at the pins, that
+is a minimum input delay of 10.6 ps at SS, 6.1 ps at TT and 3.2 ps at FF
+from the reference register of the grade's mode constraints
+(``g_lane[3].u_lane.queue_row0[148]$_DFFE_PP_/CLK``), or the pins' own hold
+figure in the Liberty views. A BUFx2_ASAP7_75t_R driver, as the
+specification assumes, meets it with a minimum input delay of 0. The
+requirement stands for releases 1.2 and 1.3 alike. Release 1.3 is a
+metal-only ECO on g05's base layers, so it keeps the cells, places and
+clocks of these paths and cannot add hold margin to them.
+
+.. list-table:: Hold at ``mem_rsp_data`` on the grade's views, func mode
+   :header-rows: 1
+
+   * - Corner
+     - Minimum input delay from the reference register, ideal edge
+     - Liberty hold on the worst pin, from ``clk`` at the slice's pin, sharp edges, without the parent's uncertainty
+     - Worst slack with a BUFx2_ASAP7_75t_R driver and a minimum input delay of 0
+   * - SS
+     - 10.6 ps (6 of 512 pins need more than 0)
+     - 270.9 ps
+     - +16.2 ps (sign-off: +12.5 ps)
+   * - TT
+     - 6.1 ps (6 of 512 pins)
+     - no TT view
+     - +12.2 ps
+   * - FF
+     - 3.2 ps (5 of 512 pins)
+     - 140.3 ps
+     - +10.1 ps (sign-off: +9.0 ps)
+
 The drop bar is the specification's 3% at 1.25 times the workload's power,
 which is 2.4% at the workload's power, with each SRAM at 1.5 mW scaled to
 1.2 GHz (1.64 mW). At the SRAMs' Liberty power, which charges each port a

@@ -28,25 +28,30 @@ machine to itself, because it ran beside the trial layouts and the DRC draws.
 Worst paths
 -----------
 
-``make worst-paths`` on g05's final DEF with that run's parasitics:
+``make worst-paths`` on g05's final DEF with that run's parasitics, as printed by a later run
+with the grade's settings (``WORST_SIGNOFF=build/signoff/g1200_g05``), after the reference
+register of a port path got its own label:
 
 .. code-block:: text
 
    worst setup, func at SS: slack 27.9 ps
+     (reference: the register clock pin that the port's budget counts from)
      start     mem_req_ready[6] (arrival 813.6 ps)
      end       u_banks_sw.g_bank[2].u_bank.u_queue.out_valid1$_SDFF_PP0_/D
      levels    9 cells, 5 of them buffers or inverters
-     launch    g_rob[3].u_rob.slot_valid[14]$_SDFFE_PP0P_/CLK at 349.8 ps
+     reference g_rob[3].u_rob.slot_valid[14]$_SDFFE_PP0P_/CLK at 349.8 ps
      capture   clock arrival 312.7 ps, setup time 31.8 ps
    worst hold, func at FF: slack 8.6 ps
-     start     u_ret_xbar.g_lane[3].bus_slot[3]$_DFF_P_/QN
+     start     u_ret_xbar.g_lane[3].bus_slot[3]$_DFF_P_/QN (arrival 183.6 ps)
      end       g_rob[3].u_rob.slot_valid[84]$_SDFFE_PP0P_/SI
    worst setup, shift at SS: slack 594.9 ps
-     start     u_csr.core_rdata[19]$_DFFE_PP_/QN
+     start     u_csr.core_rdata[19]$_DFFE_PP_/QN (arrival 103.8 ps)
      end       u_reg_port.reg_rdata[19]$_SDFFE_PP0P_/D
    worst hold, shift at FF: slack 7.5 ps
-     start     scan_in[15]
+     (reference: the register clock pin that the port's budget counts from)
+     start     scan_in[15] (arrival 37.7 ps)
      end       u_reg_port.reg_rdata[16]$_SDFFE_PP0P_/SI
+     reference u_reg_port.reg_rdata[25]$_SDFFE_PP0P_/CLK at 36.7 ps
 
 Half-memory mode has func's paths.
 

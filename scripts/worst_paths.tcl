@@ -102,11 +102,21 @@ foreach stage $stages {
     }
 }
 
+# A path from an input port has no launching register. Its clock lines end at the reference
+# register, whose clock pin the port's input delay counts from, so that pin is labelled as such.
+set launch_label launch
+if {[$start_pin is_top_level_port]} {
+    set launch_label reference
+}
+
 puts "worst $check, $mode at $corner: slack $slack ps"
+if {$launch_label == "reference"} {
+    puts "  (reference: the register clock pin that the port's budget counts from)"
+}
 puts "  start     $start (arrival $start_arrival ps)"
 puts "  end       $end"
 puts "  levels    $levels cells, $buffers of them buffers or inverters"
-puts "  launch    [lindex $launch_clock 0] at [lindex $launch_clock 1] ps"
+puts "  [format %-9s $launch_label] [lindex $launch_clock 0] at [lindex $launch_clock 1] ps"
 puts "  capture   clock arrival $capture_arrival ps, $check time $margin ps"
 puts "  arrival   $arrival ps, required $required ps"
 puts "  largest stages"
