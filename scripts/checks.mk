@@ -30,7 +30,7 @@ OPENROAD_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -e
 
 .PHONY: checks checks-ci check-cases check-cases-ci check-floorplan check-equivalence check-clamp-sim \
 	check-pin-order pin-order check-clamp-power netlist-upf check-upf check-reset-x check-scan-shift check-boundary check-cells check-clock-skew check-clamp-multicycle \
-	check-clamp-multicycle-netlist
+	check-clamp-multicycle-netlist check-clamp-window check-clamp-window-netlist check-cases-clamp-window
 
 checks-ci: check-floorplan check-pin-order check-equivalence
 
@@ -143,6 +143,25 @@ check-clamp-multicycle-netlist: $(CELL_SHIMS) $(FINAL_NETLIST)
 	SIM_THREADS=2 $(SIMULATE) $(CHECKS)/clamp_multicycle/netlist.log clamp_multicycle --top check_clamp_multicycle_tb \
 		-initreg random:1 +define+NETLIST +incdir+$(CHECKS)/clamp_multicycle $(SIM_COMMON) $(SIM_CELLS) $(FINAL_NETLIST) \
 		$(SOURCE_DIR)/tb/ilv_ref_model.sv tests/cases/check_clamp_multicycle_tb.sv
+
+# The same with unowed returns on channels 4 to 7 around every change of the clamps and in BIST
+# runs. Release 1.3 holds them off there, and releases 1.0 to 1.2 fail this variant.
+check-clamp-window:
+	SIM_THREADS=2 $(SIMULATE) $(CHECKS)/clamp_window/rtl.log clamp_multicycle --top check_clamp_multicycle_tb \
+		$(SIM_RTL) $(SOURCE_DIR)/tb/ilv_ref_model.sv tests/cases/check_clamp_multicycle_tb.sv +window_returns
+
+check-clamp-window-netlist: $(CELL_SHIMS) $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS)/clamp_window
+	tclsh scripts/clamp_multicycle_probes.tcl $(FINAL_NETLIST) $(CHECKS)/clamp_window/clamp_multicycle_probes.svh
+	SIM_THREADS=2 $(SIMULATE) $(CHECKS)/clamp_window/netlist.log clamp_multicycle --top check_clamp_multicycle_tb \
+		-initreg random:1 +define+NETLIST +incdir+$(CHECKS)/clamp_window $(SIM_COMMON) $(SIM_CELLS) $(FINAL_NETLIST) \
+		$(SOURCE_DIR)/tb/ilv_ref_model.sv tests/cases/check_clamp_multicycle_tb.sv +window_returns
+
+# Release 1.2's RTL (the grade's sources) takes an unowed return at the edge where the clamps
+# close, so the variant must fail on it for that reason
+check-cases-clamp-window: grade-source
+	$(call expect_failure,$(MAKE) --no-print-directory check-clamp-window SOURCE_DIR=$(GRADE_SRC) \
+		CHECKS=$(CHECKS)/cases/clamp_window_1200,$(CHECKS)/cases/clamp_window_1200.log,bad_clamp_window_1200,region in use at a change of the clamp register)
 
 # Scan shift through every chain of the final netlist, with lengths traced in the layout
 check-scan-shift: $(CELL_SHIMS) $(FINAL_NETLIST)

@@ -109,6 +109,15 @@ module check_clamp_multicycle_tb;
     bit [7:0] rsp_taken = '0;
     int unowed_taken = 0;
 
+    // +window_returns also offers unowed returns on channels 7..4 around every change of the
+    // clamps and in BIST runs, which release 1.3 holds off and releases 1.0 to 1.2 take
+    bit window_returns = 1'b0;
+    bit keep_last = 1'b0;
+    bit release_last = 1'b0;
+    int window_offered = 0;
+    int window_withdrawn = 0;
+    int accesses_of_kind[3] = '{default: 0};
+
     // The window is the cycle that ends at the edge where the clamp register
     // changes and the cycle after it, whose capture the multicycle path moves.
     logic  clamp_last = 1'b0;
@@ -289,7 +298,7 @@ module check_clamp_multicycle_tb;
                 req_addr[lane*48 +: 48] = {high_bits, $urandom, 3'($urandom)};
                 req_valid[lane] = 1'b1;
             end
-            load_ready[lane] = $urandom_range(99) < 85;
+            load_ready[lane] = ($urandom_range(99) < 85 || release_last) && !(keep_last && expected[lane].size() <= 1);
         end
 
         for (int channel = 0; channel < 8; channel++) begin
@@ -299,11 +308,12 @@ module check_clamp_multicycle_tb;
             rsp_taken[channel] = 1'b0;
 
             // The interface forbids unowed returns, so they are kept out of a
-            // switch: the clamp timing rests on that rule.
+            // switch: the clamp timing rests on that rule. The window variant
+            // offers them there on purpose.
             if (channel >= 4 && eight_banks && !switch_busy && unowed[channel].size() == 0
                 && unowed_safe() && $urandom_range(999) < 8)
                 unowed[channel].push_back(unowed_return());
-            if (switch_busy)
+            if (switch_busy && !window_returns)
                 unowed[channel].delete();
 
             if (!mem_rsp_valid[channel] && $urandom_range(99) < 90) begin
@@ -364,18 +374,90 @@ module check_clamp_multicycle_tb;
         end while (reg_ack !== 1'b0 && waited < 100);
     endtask
 
-    task automatic switch_mode(bit eight);
+    // Window returns. Every lane keeps its last load until step 0 of an access, so the slice
+    // drains a fixed number of cycles after it, and each of channels 7..4 starts a train of
+    // unowed returns at its own step. The steps move by one from one access of a kind to the
+    // next, so that over the run the trains start at every offset from before the drain to after
+    // the change of the clamps.
+    localparam int TRAIN = 12;
+
+    function automatic bit last_loads_waiting();
+        if (req_ready != 4'd0)
+            return 1'b0;
+        for (int lane = 0; lane < 4; lane++)
+            if (expected[lane].size() > 1 || (expected[lane].size() == 1 && load_valid[lane] !== 1'b1))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // kind 0 closes the clamps, 1 opens them, 2 is a BIST run
+    task automatic window_trains(int kind);
+        int first;
+        int waited;
+
+        first = (kind == 1 ? 8 : -4) + accesses_of_kind[kind] % 6;
+        accesses_of_kind[kind]++;
+        keep_last = 1'b1;
+        wait (reg_req === 1'b1);
+        waited = 0;
+        do begin
+            @(posedge clk);
+            waited++;
+        end while (!last_loads_waiting() && waited < 4000);
+        if (waited >= 4000)
+            fail("request port not closed with only the kept loads waiting");
+        repeat (4) @(posedge clk);
+        for (int step = first < 0 ? first : 0; step <= first + 18; step++) begin
+            keep_last = step < 0;
+            release_last = step >= 0 && step < 3;
+            for (int channel = 4; channel < 8; channel++)
+                if (step == first + 6 * (channel - 4))
+                    for (int i = 0; i < TRAIN; i++) begin
+                        unowed[channel].push_back(unowed_return());
+                        window_offered++;
+                    end
+            @(posedge clk);
+        end
+        keep_last = 1'b0;
+        release_last = 1'b0;
+    endtask
+
+    // In four-bank mode the board powers channels 7..4 down, which withdraws what they offered
+    task automatic withdraw_region_returns();
+        for (int channel = 4; channel < 8; channel++) begin
+            window_withdrawn += unowed[channel].size() + int'(mem_rsp_valid[channel] && unowed_in_flight[channel]);
+            unowed[channel].delete();
+            if (unowed_in_flight[channel])
+                mem_rsp_valid[channel] = 1'b0;
+            unowed_in_flight[channel] = 1'b0;
+        end
+    endtask
+
+    task automatic window_access(bit [5:0] addr, bit [31:0] data, int kind);
         bit [31:0] unused;
+        if (window_returns)
+            fork
+                reg_access(1'b1, addr, data, unused);
+                window_trains(kind);
+            join
+        else
+            reg_access(1'b1, addr, data, unused);
+    endtask
+
+    task automatic switch_mode(bit eight);
         switch_busy = 1'b1;
-        reg_access(1'b1, REG_CTRL, {31'd0, eight}, unused);
+        window_access(REG_CTRL, {31'd0, eight}, eight ? 1 : 0);
         eight_banks = eight;
+        if (window_returns && !eight_banks)
+            withdraw_region_returns();
         switch_busy = 1'b0;
     endtask
 
     task automatic start_bist();
-        bit [31:0] unused;
         switch_busy = 1'b1;
-        reg_access(1'b1, REG_BIST, 32'd1, unused);
+        window_access(REG_BIST, 32'd1, 2);
+        if (window_returns && !eight_banks)
+            withdraw_region_returns();
         switch_busy = 1'b0;
     endtask
 
@@ -391,6 +473,7 @@ module check_clamp_multicycle_tb;
 
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        window_returns = $test$plusargs("window_returns");
         void'($urandom(seed));
         high_bits = 13'($urandom);
 
@@ -447,7 +530,12 @@ module check_clamp_multicycle_tb;
                            ~credit_seen, ~req_valid_seen, ~rsp_ready_seen[0], ~rsp_ready_seen[1], ~entry_valid_seen));
         if (execute_entries != accesses)
             fail($sformatf("sequencer entered EXECUTE %0d times in %0d register accesses", execute_entries, accesses));
-        if (errors == 0)
+        if (window_returns && window_offered - window_withdrawn == 0)
+            fail("no unowed return offered around a change of the clamps was taken");
+        if (errors == 0 && window_returns)
+            $display("PASS clamp_multicycle: %0d changes of the clamp register with the region idle (%0d with its return ready high and no return), %0d loads, %0d unowed returns dropped, %0d offered around the changes and in BIST runs (%0d withdrawn in four-bank mode)",
+                     clamp_changes, ready_offered, loads, unowed_taken, window_offered, window_withdrawn);
+        else if (errors == 0)
             $display("PASS clamp_multicycle: %0d changes of the clamp register with the region idle (%0d with its return ready high and no return), %0d loads, %0d unowed returns dropped",
                      clamp_changes, ready_offered, loads, unowed_taken);
         else if (first_window_error != "")
