@@ -46,7 +46,7 @@ early: $(RESULTS)/3_place.def
 
 # CI: every step runs, and the last line counts them. The flow that CI runs is the 1.2 GHz grade's,
 # the layout under work.
-CI_STEPS := testbench eco-bench grade-bench grade-place grade-early grade-checks-ci grade-check-cases-ci
+CI_STEPS := testbench eco-bench grade-bench eco2-bench grade-place grade-early grade-checks-ci grade-check-cases-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -174,18 +174,46 @@ eco2: eco2-source
 eco2-views: eco2
 	$(MAKE) --no-print-directory views $(ECO2_CHECK_SETTINGS) $(ECO2_KEEP)
 
-eco2-checks: eco2-source
-	$(MAKE) --no-print-directory checks $(ECO2_CHECK_SETTINGS) $(ECO2_KEEP)
+# The own checks, and the clamp multicycle check with unowed returns in every switch window on
+# ECO 2 and, where it must fail, on release 1.2's RTL and final netlist
+eco2-checks: eco2-source grade-source
+	$(MAKE) --no-print-directory checks check-clamp-window check-clamp-window-netlist $(ECO2_CHECK_SETTINGS) $(ECO2_KEEP)
+	$(MAKE) --no-print-directory check-cases-clamp-window $(ECO2_CHECK_SETTINGS) $(ECO2_KEEP)
+	$(call expect_failure,$(MAKE) --no-print-directory check-clamp-window-netlist $(GRADE_CHECK_SETTINGS) \
+		CHECKS=$(ECO2_DIR)/checks/cases/clamp_window_1200_netlist,$(ECO2_DIR)/checks/cases/clamp_window_1200_netlist.log,bad_clamp_window_1200_netlist,region in use at a change of the clamp register)
 
 eco2-ir: eco2
 	$(MAKE) --no-print-directory ir $(ECO2_SETTINGS) $(ECO2_KEEP) IR_SOURCE_DIR=$(ECO2_SRC) IR_PERIOD_NS=0.833 \
 		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
 
+# Layer-by-layer XOR of ECO 2's GDS against g05's: only M1 to M5 and V1 to V4 may change (the
+# routing stops at M5, so V5 stays too), and no cell may move. The bad input moves one cell.
+XOR_REFERENCE ?= build/flow/$(GRADE_RUN)/results/6_final.gds
+XOR_MASKS := M1 M2 M3 M4 M5 V1 V2 V3 V4
+GDS_XOR = $(PYTHON_EXE) scripts/gds_xor.py --reference $(XOR_REFERENCE) --top shimmy_ilv \
+	--allowed "$(XOR_MASKS)" --layermap $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(CHECK_THREADS)
+
+.PHONY: eco2-xor eco2-xor-case
+
+eco2-xor:
+	@mkdir -p $(ECO2_DIR)/checks/xor
+	@$(GDS_XOR) --layout $(ECO2_DIR)/final/final.gds --report $(ECO2_DIR)/checks/xor/report.txt \
+		> $(ECO2_DIR)/checks/xor/check.log 2>&1; status=$$?; \
+	grep '^\(PASS\|FAIL\) gds_xor' $(ECO2_DIR)/checks/xor/check.log \
+		|| { echo "FAIL gds_xor: no result (see $(ECO2_DIR)/checks/xor/check.log)"; status=1; }; exit $$status
+
+eco2-xor-case:
+	@mkdir -p $(ECO2_DIR)/checks/cases/xor
+	$(PYTHON_EXE) tests/cases/bad_gds_xor_moved_cell.py --gds $(XOR_REFERENCE) --out $(ECO2_DIR)/checks/cases/xor/moved_cell.gds
+	$(call expect_failure,$(GDS_XOR) --layout $(ECO2_DIR)/checks/cases/xor/moved_cell.gds \
+		--report $(ECO2_DIR)/checks/cases/xor/moved_cell.txt,$(ECO2_DIR)/checks/cases/xor/moved_cell.log,bad_gds_xor_moved_cell,1 moved)
+
 # Whole flow to GDS and the hand-off views, then sign-off and the project's own checks of the
-# block, its ECO and the 1.2 GHz grade. The block's layout comes first, since the ECO starts from
-# it and the grade's sign-off compares its outline and pins with it. The three levels then run
-# side by side, each at LANE_THREADS, with a log of its own in build/signoff_logs. Every step
-# runs, and the target fails if any failed.
+# block, its ECO, the 1.2 GHz grade and the grade's ECO 2. The block's layout comes first, since
+# the ECO starts from it and the grade's sign-off compares its outline and pins with it. The block
+# and ECO lanes then run beside a third that builds the grade's layout and splits into the grade's
+# lane and ECO 2's, which starts from that layout. Each lane runs at LANE_THREADS with a log of
+# its own in build/signoff_logs. Every step runs, and the target fails if any failed.
 LANE_THREADS ?= 4
 SIGNOFF_LOGS := build/signoff_logs
 LANE = FLOW_THREADS=$(LANE_THREADS) CHECK_THREADS=$(LANE_THREADS)
@@ -207,6 +235,13 @@ GRADE_STEPS = "$(MAKE) --no-print-directory grade-views $(LANE)" \
 	"$(MAKE) --no-print-directory grade-ir $(LANE)" \
 	"$(MAKE) --no-print-directory grade-ir RAM_MW=liberty $(LANE)"
 
+ECO2_STEPS = "$(MAKE) --no-print-directory eco2 eco2-views $(LANE)" \
+	"$(SIGNOFF) run $(ECO2_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_eco2" \
+	"$(MAKE) --no-print-directory eco2-checks $(LANE)" \
+	"$(MAKE) --no-print-directory eco2-xor eco2-xor-case $(LANE)" \
+	"$(MAKE) --no-print-directory eco2-ir $(LANE)" \
+	"$(MAKE) --no-print-directory eco2-ir RAM_MW=liberty $(LANE)"
+
 # $(1) lane, $(2) its steps
 define signoff_lane
 ( failed=0; for step in $(2); do \
@@ -222,9 +257,14 @@ signoff:
 		|| { failed=1; echo "FAILED: the block's layout and views"; }; \
 	$(call signoff_lane,block,$(BLOCK_STEPS)) & \
 	$(call signoff_lane,eco,$(ECO_STEPS)) & \
-	$(call signoff_lane,grade,$(GRADE_STEPS)) & \
+	( if $(MAKE) --no-print-directory grade $(LANE) > $(SIGNOFF_LOGS)/grade_layout.log 2>&1; then \
+		$(call signoff_lane,grade,$(GRADE_STEPS)) & \
+		$(call signoff_lane,eco2,$(ECO2_STEPS)) & \
+		wait; \
+	  else echo 1 > $(SIGNOFF_LOGS)/grade.failed; echo 1 > $(SIGNOFF_LOGS)/eco2.failed; \
+		echo "FAILED: the grade's layout (see $(SIGNOFF_LOGS)/grade_layout.log)" >> $(SIGNOFF_LOGS)/grade.log; fi ) & \
 	wait; \
-	for lane in block eco grade; do \
+	for lane in block eco grade eco2; do \
 		echo "=== $$lane ($(SIGNOFF_LOGS)/$$lane.log)"; \
 		grep -E '^(===|FAILED|SIGNOFF|PASS|FAIL)' $(SIGNOFF_LOGS)/$$lane.log; \
 		lane_failed=$$(cat $(SIGNOFF_LOGS)/$$lane.failed 2>/dev/null || echo 1); \
@@ -236,3 +276,4 @@ release:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_eco1
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200_eco2

@@ -10,7 +10,7 @@ T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
 of release 1.0. G-1 to G-9 are the faults that the 1.2 GHz grade's new layout met, in its
-scripts, its checks and the hand-off views of 1.0 and 1.1. Each row gives the failing case, the fix now in the design
+scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
 
@@ -781,3 +781,70 @@ checks and drop on the ECO's files.
        voltage (scripts/checks.mk, tests/cases).
      - ``make check-cases`` with the grade's settings: all 26 bad inputs
        fail as they must (runs/s16_signoff_1200.rst).
+   * - V-1
+     - ECO 2's plan froze M6 to M9 and V6 to V9 only, and let the XOR accept
+       V5, which joins M5 to M6. A via on V5 would then change a mask that
+       the ECO does not list.
+     - serious
+     - The touched nets are routed on M1 to M5, V5 joins the frozen layers,
+       and the XOR accepts M1 to M5 and V1 to V4 only.
+     - ``make eco2-xor``: changed masks M2 to M5 and V1 to V4; sign-off's
+       frozen check on V5 to V9 and M6 to M9.
+   * - V-2
+     - The layout step rips up every net whose pins change, including a clock
+       leaf, scan enables, a reset copy and the twelve clamp outputs, so
+       their RC changes even where no wire had to move.
+     - minor
+     - Kept: the router cannot add a branch to a routed net without routing
+       it again. The step fails on a touched net with wiring on M6 or above
+       (it stopped on ``net2744``, which was then not used), and sign-off
+       timing and the clock skew check judge the rerouted nets.
+     - Sign-off slack and clock skew on ECO 2 (runs/eco2_r01.rst).
+   * - V-3
+     - The scan and clock skew checks counted every spare flip-flop apart
+       and failed on any in a chain, so a used spare would either fail them
+       or be left out of the clock skew figures.
+     - serious
+     - A spare flip-flop whose data input is off its tie net counts as a
+       scan flip-flop and a clock sink; a free spare in a chain still fails
+       (the bad input now ties the renamed flop's data input like a free
+       spare's). The hookup is written out in ``eco/eco2/gates.tsv``.
+     - ``make eco2-checks`` and ``make check-cases`` (runs/eco2_r01.rst).
+   * - V-4
+     - The gates rest on RTL facts that the plan did not trace: EIGHT_BANKS
+       is the current mode until CLOSE, ``run_bist`` is set for the whole
+       drain of a BIST request, ``net4211`` is the core's active-low reset,
+       the clamps 176 to 187 carry the return entries of channels 4 to 7,
+       and only the state and the clamp register change at the close.
+     - serious
+     - Traced in the RTL and g05's netlist: each holds (``net4211`` comes
+       from the reset synchronizer through two inverters and three
+       buffers). The equivalence checks prove the result against the
+       patched RTL.
+     - Sign-off's equiv and rtl, and the equivalence checker, on ECO 2's
+       final netlist.
+   * - V-5
+     - The hold-off and empty paths are single-cycle paths across the block
+       through spare x1 gates. On the routed layout the first version missed
+       setup by 345 ps (hold-off into ``ready_q``) and 301 ps (empty
+       condition into the clamp register), and joining the hold-off after
+       ``ready_q``'s next-state logic missed by 18 ps on
+       ``mem_rsp_valid[4]``.
+     - serious
+     - ``return_hold`` acts on ``ready_q`` from the register, through the
+       reset term of its next-state gate, so the data inputs see no new
+       gate; the empty condition is registered by the clamps
+       (``close_ready``); the clamps close three cycles after the drain
+       instead of one.
+     - The flow's final report on the routed ECO, and sign-off slack
+       (runs/eco2_r01.rst).
+   * - V-6
+     - The plan's tests ran the new bench test on the RTL only, had no case
+       that keeps returns waiting in the region across the close, no core
+       reset in the middle of a switch, and no read of addresses beside
+       0x07.
+     - minor
+     - The bench's hold-off test runs in sign-off's gate simulations on the
+       final netlist too, and offers returns on all four channels over the
+       whole switch, so that some wait for the crossbar.
+     - Sign-off bench and gatesim on ECO 2 (runs/eco2_r01.rst).

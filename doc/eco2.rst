@@ -14,7 +14,7 @@ new wires and vias on M1 to M5 only.
 
 Everything else is 1.2's: throughput, latencies, every other register and
 port. The one timing change is that a switch to four banks closes the clamps
-one cycle later.
+three cycles later.
 
 The hold-off
 ============
@@ -52,20 +52,31 @@ The fix, in ``eco/eco2/rtl.patch``:
   four banks (DRAIN, drained, EIGHT_BANKS 1, not a BIST run), stays set while
   the sequencer is in DRAIN, and clears in CLOSE. A core reset clears it
   through its next state, since the spare flip-flop has no reset pin.
-* Each return buffer of channels 4 to 7 loads ``ready_q`` low while the
-  register's next state is high, so ``mem_rsp_ready`` is low from the cycle
-  after *D*. Using the next state rather than the register saves a cycle.
-* The sequencer closes the clamps only in a cycle in which ``return_hold`` is
-  set and no return entry of channels 4 to 7 is valid after the clamps. With
-  no unowed return about, that is the cycle after *D*, so the clamps close at
-  *C* = *D* + 1, one cycle later than in 1.2. A return taken up to *D* makes it
-  wait until the crossbar has taken the entry.
+* Each return buffer of channels 4 to 7 loads ``ready_q`` low while
+  ``return_hold`` is high, as it does in reset, so ``mem_rsp_ready`` is low
+  from the cycle after *D* + 1.
+* ``return_hold_seen`` is ``return_hold`` a cycle later, so it is high in
+  cycles in which the return buffers already hold off.
+* ``close_ready`` registers, in each cycle, that ``return_hold_seen`` is high
+  and no return entry of channels 4 to 7 is valid after the clamps. The
+  sequencer closes the clamps only in a cycle in which ``close_ready`` is
+  set. With no unowed return about that is the cycle that ends at *D* + 3,
+  so *C* = *D* + 3, three cycles later than in 1.2. A return taken up to edge
+  *D* + 1 makes it wait until the crossbar has taken the entry.
 
-No return can then be taken on channels 4 to 7 at edges *D* + 1 to *C* + 1,
-and no return entry of theirs is valid in the cycles that end at *C* and
-*C* + 1. Returns of loads are never held off, because every load has been
-delivered by *D*. The interface specification gives the cycles in its
-section Mode changes.
+In the cycle before *C*, ``close_ready`` says that the entries were empty a
+cycle earlier while no return could be taken, so they are still empty, and
+``ready_q`` stays low in that cycle and the next. No return can therefore be
+taken on channels 4 to 7 at edges *D* + 2 to *C* + 1, and no return entry of
+theirs is valid in the cycles that end at *C* and *C* + 1. Returns of loads
+are never held off, because every load has been delivered by *D*. The
+interface specification gives the cycles in its section Mode changes.
+
+A first version used the next state of ``return_hold`` at the return
+buffers and the empty condition unregistered, so that *C* = *D* + 1. On the
+routed layout the hold-off missed setup by 345 ps and the empty condition by
+301 ps (both are single-cycle paths across the block through spare x1
+gates), which the two extra registers and two cycles remove.
 
 REVISION is one more case of the read data multiplexer: ``core_rdata[0]``
 loads 1 in EXECUTE for a read of 0x07.
@@ -73,14 +84,14 @@ loads 1 in EXECUTE for a read of 0x07.
 The gates
 =========
 
-``eco/eco2/gates.tsv`` lists the change as 62 spare cells of g05, one line a
+``eco/eco2/gates.tsv`` lists the change as 58 spare cells of g05, one line a
 gate, with the nets that it joins named by the pins of g05's netlist.
 ``scripts/eco2_spares.py`` gives each gate the nearest free spare of its cell
 on its supply, measured from an anchor cell.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 36 10 54
 
    * - Function
      - Spares
@@ -88,38 +99,64 @@ on its supply, measured from an anchor cell.
    * - REVISION decode into ``core_rdata[0]``
      - 11
      - Groups 32, 36 and 37 beside ``u_csr``
-   * - DRAIN decode with the core reset, hold-off register and its next
-       state, the four state bits' next state while waiting
-     - 27
-     - Groups 6, 32 to 35 and 37 beside ``u_csr``, and one BUFx4 toward the
-       region
+   * - DRAIN decode with the core reset, the close held while waiting,
+       ``return_hold`` and ``return_hold_seen`` with their next state, the
+       four state bits' next state while waiting
+     - 28
+     - Groups 6 and 32 to 37 beside ``u_csr``, with two BUFx4 toward the
+       clamps and the region
    * - Clamp register's next state while waiting
      - 3
      - Group 15, 6 um from ``u_csr.clamp_open`` (which sits by the clamps)
    * - Return entries of channels 4 to 7 empty (an OR of the twelve clamp
-       outputs ``u_clamp.u_and[176]`` to ``[187]``) and its buffer
-     - 13
+       outputs ``u_clamp.u_and[176]`` to ``[187]``), ``close_ready`` and its
+       BUFx4 toward ``u_csr``
+     - 14
      - Groups 20, 22 and 23, 15 to 35 um west of those clamps
-   * - ``ready_q`` of return buffers 4 to 7 low during the hold-off
-     - 8
-     - Groups 26, 29 and 30 in PD_SW, on VDD_SW
+   * - Hold-off into ``ready_q`` of return buffers 4 to 7
+     - 2
+     - Groups 29 and 30 in PD_SW, on VDD_SW
 
-Gates on VDD drive into the region only (the hold-off to ``ready_q``), and
-every gate whose input comes from the region sits in the region, so no new
-signal leaves PD_SW without a clamp. The flip-flop's D, SE and SI, and every
-used input, are taken off the group's TIELO net. Unused inputs of used
-spares stay tied.
+The hold-off reaches ``ready_q`` through the reset term of its next-state
+gate: each buffer's AO32 has the region's reset on both B inputs, and those
+move to an AO22 that ORs the reset with ``return_hold``. The data inputs of
+``ready_q`` (``mem_rsp_valid`` among them) therefore see no new gate. The
+AO22 takes the reset from the same net as three of the four AO32s
+(``net2743``). Gates on VDD drive into the region only, and the gate that
+reads the region's reset sits in the region, so no new signal leaves PD_SW
+without a clamp. Every used input is taken off its group's TIELO net, and
+unused inputs of used spares stay tied.
 
 Scan and clock
 --------------
 
-The hold-off register is ``u_spares.g33_sdfh0``. It joins the always-on chain
-between ``u_csr.state[2]`` and ``g_rob[0].u_rob.head[2]``, the link that it
-lengthens least (1 um): its SI takes ``state[2]``'s QN, ``head[2]``'s SI moves
-to its QN, and its SE takes ``head[2]``'s scan enable. Its clock is
-``head[2]``'s leaf net of clk, ``clknet_leaf_11_clk``. The chain grows by one
-and the flop inverts, as every SDFHx1 does. The scan shift simulation and the
-chain list are redone from the new netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Register
+     - Spare
+     - Scan link and clock
+   * - ``return_hold``
+     - ``u_spares.g33_sdfh0``
+     - SI from ``u_csr.state[2]``, then ``return_hold_seen``; clock
+       ``clknet_leaf_11_clk`` and the scan enable of
+       ``g_rob[0].u_rob.head[2]``
+   * - ``return_hold_seen``
+     - ``u_spares.g33_sdfh1``
+     - SI from ``return_hold``; its QN goes on to ``g_rob[0].u_rob.head[2]``;
+       same clock leaf and scan enable
+   * - ``close_ready``
+     - ``u_spares.g23_sdfh1``
+     - Between ``u_banks_on.g_bank[2].u_bank.u_rbuf.data[113]`` and
+       ``u_banks_on.g_bank[0].u_bank.u_rbuf.data[111]``, on the latter's clock
+       leaf ``clknet_leaf_163_clk`` and scan enable
+
+Each joins the link that it lengthens least (1 um and 0 um). Two chains grow,
+one by two flip-flops and one by one, and each flop inverts, as every SDFHx1
+does. The scan checks and the clock skew check count a spare flip-flop whose
+data input is off its tie net as a scan flip-flop and a clock sink, and fail
+on a free spare inside a chain.
 
 The layout step
 ===============
@@ -138,25 +175,26 @@ The layout step
 4. Load the result as the ECO run's database and run the flow's final
    report and GDS stream.
 
-An XOR of the new GDS against g05's, layer by layer, lists the changed masks
-and fails on any change outside M1 to M5 and V1 to V5 or any moved cell.
+An XOR of the new GDS against g05's, layer by layer (``make eco2-xor``),
+lists the changed masks and fails on any change outside M1 to M5 and V1 to
+V4 or on any moved cell. V5 stays too, since nothing is routed on M6.
 Sign-off's frozen check keeps ports, pins, pin order, outline, placement,
-base layers and the clock tree (the hold-off register is a new sink), and
-M6 to M9 with V6 to V9, with goals of no cell added, removed, moved or
-resized.
+base layers and the clock tree (the three used spare flip-flops are new
+sinks), and V5 to V9 with M6 to M9, with goals of no cell added, removed,
+moved or resized.
 
-Timing to watch
----------------
+Nets that are rerouted
+----------------------
 
-* The hold-off next state starts from ``state[2]``'s old next state, which
-  is late (it includes the drain condition from every reorder buffer), and
-  runs from ``u_csr`` on the west side to PD_SW on the east (about 120 um)
-  through one BUFx4.
-* The empty condition runs from the clamps (north, x about 85 um) through the
-  OR tree and one BUFx4 to ``u_csr`` and then to the clamp register by the
-  clamps. Its first part starts at the clamp enable, so it is one of the
-  two-cycle paths from ``clamp_open``.
-* ``core_rdata[0]`` gains four gate levels.
+Every net whose pins change loses all of its wiring and is routed again on
+M1 to M5. That includes existing nets that gain a load: the clock leaf
+``clknet_leaf_11_clk``, the scan enables of the two chains, the core reset
+copy ``net4211``, the region reset ``net2743`` and ``net8229``, the twelve
+clamp outputs and the QN and old D nets of the sequencer's registers. The
+step checks that none had a shape on M6 or above (``net2744``, one option for
+the region reset, has M7 and was not used). The router does not reuse the
+old wiring, so the RC of those nets changes, and sign-off timing and the
+clock skew check judge the result.
 
 Tests
 =====

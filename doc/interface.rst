@@ -461,10 +461,10 @@ edge at which the clamps close.
 * ``mem_rsp_ready`` of channels 4 to 7 is low from the cycle after *D* + 1 on,
   so no return is taken on them at edge *D* + 2 or later. The clamps then
   keep it low for as long as the mode is four banks.
-* The clamps close at the first edge after *D* + 1 at which no return of
-  channels 4 to 7 is waiting in the slice for the return crossbar. That is
-  *C* = *D* + 2 when none was taken in the last cycles up to *D* + 1, two
-  cycles later than in release 1.2, and a few cycles later otherwise.
+* The clamps close at *C* = *D* + 3, three cycles later than in release
+  1.2, when no return of channels 4 to 7 was taken in the last cycles up to
+  *D* + 1. A return taken then delays *C* until it has left its channel's
+  return buffer for the return crossbar, normally by a cycle or two.
 * Going to eight banks, the return buffers of channels 4 to 7 leave reset at
   the edge *O* at which the clamps open, so ``mem_rsp_ready`` stays low until
   after edge *O* + 1 and the first return can be taken at edge *O* + 2. This
