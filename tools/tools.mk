@@ -280,6 +280,31 @@ $(VIEWS_DIR)/shimmy_ilv_spares.csv: $(VIEW_WORK)/source.key flow/view_spares.tcl
 	$(LAYPNR) -exit -no_init -threads 1 flow/view_spares.tcl > $(VIEW_WORK)/logs/spares.log 2>&1
 	@grep '^view spares:' $(VIEW_WORK)/logs/spares.log
 
+# Scan chain list and pin order of the final DEF, and for ECO 2's run the masks that differ from
+# its start layout
+$(VIEWS_DIR)/shimmy_ilv_scan_chains.csv: $(VIEW_WORK)/source.key scripts/scan_chain_list.tcl scripts/scan_trace.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)/logs
+	CHECK_DEF=$(RESULTS)/6_final.def CHAINS_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/scan_chain_list.tcl > $(VIEW_WORK)/logs/scan_chains.log 2>&1 \
+		|| { grep '^FAIL' $(VIEW_WORK)/logs/scan_chains.log; rm -f $@; exit 1; }
+	@grep '^PASS scan_chains' $(VIEW_WORK)/logs/scan_chains.log
+
+$(VIEWS_DIR)/shimmy_ilv_pin_order.csv: $(VIEW_WORK)/source.key scripts/pin_order.tcl doc/pin_order.csv
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)/logs
+	CHECK_DEF=$(RESULTS)/6_final.def PIN_ORDER_OUT=$@ PIN_ORDER_REFERENCE=doc/pin_order.csv PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl > $(VIEW_WORK)/logs/pin_order.log 2>&1 \
+		|| { grep '^FAIL' $(VIEW_WORK)/logs/pin_order.log; rm -f $@; exit 1; }
+
+ECO2_BASE := g05
+ECO2_RUN := $(ECO2_BASE)_eco2
+$(VIEWS_DIR)/shimmy_ilv_changed_masks.txt: $(VIEW_WORK)/source.key scripts/gds_xor.py
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)/logs
+	$(PYTHON_EXE) scripts/gds_xor.py --reference $(PROJECT_DIR)/build/flow/$(ECO2_BASE)/results/6_final.gds \
+		--layout $(RESULTS)/6_final.gds --top shimmy_ilv --allowed "M1 M2 M3 M4 M5 V1 V2 V3 V4" \
+		--layermap $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(FLOW_THREADS) --report $@ \
+		> $(VIEW_WORK)/logs/changed_masks.log 2>&1 || { grep '^FAIL' $(VIEW_WORK)/logs/changed_masks.log; rm -f $@; exit 1; }
+	@grep '^PASS gds_xor' $(VIEW_WORK)/logs/changed_masks.log
+
 VIEW_LIST := shimmy_ilv.gds:layout:flow/view_gds.py \
 	shimmy_ilv.lef:abstract:flow/view_lef.tcl \
 	$(foreach corner,$(LIBERTY_CORNERS),shimmy_ilv_$(corner).lib:$(call corner_process,$(corner)):flow/view_liberty.tcl) \
@@ -288,7 +313,10 @@ VIEW_LIST := shimmy_ilv.gds:layout:flow/view_gds.py \
 	shimmy_ilv.upf:netlist:scripts/netlist_upf.tcl \
 	shimmy_ilv.spef:SS,TT,FF:flow/view_spef.tcl \
 	$(foreach mode,$(MODES),shimmy_ilv_$(mode).sdc:$(mode):flow/view_sdc.tcl) \
-	$(if $(GRADE),shimmy_ilv_spares.csv:spares:flow/view_spares.tcl)
+	$(if $(GRADE),shimmy_ilv_spares.csv:spares:flow/view_spares.tcl) \
+	shimmy_ilv_scan_chains.csv:chains:scripts/scan_chain_list.tcl \
+	shimmy_ilv_pin_order.csv:pins:scripts/pin_order.tcl \
+	$(if $(filter $(ECO2_RUN),$(RUN)),shimmy_ilv_changed_masks.txt:masks:scripts/gds_xor.py)
 
 $(VIEWS_DIR)/MANIFEST.txt: $(addprefix $(VIEWS_DIR)/,$(foreach entry,$(VIEW_LIST),$(firstword $(subst :, ,$(entry))))) \
 		$(VIEW_WORK)/cells.txt scripts/view_manifest.tcl
@@ -454,8 +482,6 @@ eco-picture: $(ECO_FINAL)/final.def
 # holds every other wire (flow/eco_route.tcl), and scripts/def_splice.py copies only that wiring
 # into the DEF. The result is the ECO run's routed database; the flow's final stage and GDS then
 # run in the ECO run's folder (make eco2 in the Makefile). Keyed on content like every stage.
-ECO2_BASE := g05
-ECO2_RUN := $(ECO2_BASE)_eco2
 ECO2_BASE_DIR := $(PROJECT_DIR)/build/flow/$(ECO2_BASE)
 ECO2_RUN_DIR := $(PROJECT_DIR)/build/flow/$(ECO2_RUN)
 ECO2_ROUTE_LAYER ?= M5
