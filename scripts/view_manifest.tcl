@@ -79,6 +79,17 @@ for the group's tie cell). The inputs of free spares, flop clocks included, hang
 own tie cell (TIELOx1), and no free spare is in a scan chain."
     puts $output ""
 }
+puts $output "shimmy_ilv_scan_chains.csv lists the flops of each of the 16 scan chains in order from
+scan_in, traced in the final DEF. Every SDFHx1 passes on its data inverted (QN), so the tester's
+patterns must allow for the inversions along a chain. shimmy_ilv_pin_order.csv gives each pin's
+edge and order, and is the committed doc/pin_order.csv, which the view is compared with."
+puts $output ""
+if {[file exists [file join $views_dir shimmy_ilv_changed_masks.txt]]} {
+    puts $output "shimmy_ilv_changed_masks.txt is the layer-by-layer XOR of this GDS against the GDS of the
+layout that the metal-only ECO started from. It lists the masks that changed, and the check
+behind it fails on any other changed layer or on any cell added, removed or moved."
+    puts $output ""
+}
 puts $output "The Liberty models (functional mode, SS and FF) and the mode constraints leave out the
 driving cells at the ports, whose place the parent's own drivers take. The models leave out
 the path exceptions that name -through or -to points, so they can be tighter than the
