@@ -5,7 +5,9 @@
 #   NETLIST     gate-level Verilog (a .def is first written out as Verilog by OpenROAD)
 #   STAGES_DIR  the --stages folder of the synthesis run that made the netlist
 #   WORK_DIR    build folder for this check
-# Environment: EQ_THREADS (4), EQ_BUDGET_S (1800), PLATFORM_DIR, RTL_FILES (else design.json)
+# Environment: EQ_THREADS (4), EQ_BUDGET_S (1800), PLATFORM_DIR, RTL_FILES (else design.json),
+#   EQ_REGISTER_NAMES (optional: a file of 'instance<TAB>RTL register' pairs, for spare
+#   flip-flops that a metal-only ECO put to use; each is renamed in the copy that is compared)
 
 set -u
 netlist=$1
@@ -92,6 +94,24 @@ if count != 1:
 body = re.sub(r"\n\s*assign\s+scan_out\[\d+\]\s*=\s*[^;]+;", "", body)
 open(sys.argv[2], "w").write(header + body)
 EOF
+
+# Spare flip-flops that an ECO uses carry the names of the RTL registers they implement, so
+# that eqcheck pairs them by name
+if [ -n "${EQ_REGISTER_NAMES:-}" ]; then
+    python3 - "$EQ_REGISTER_NAMES" "$work/in/netlist.v" <<'EOF' || fail "a spare flip-flop of $EQ_REGISTER_NAMES is not in the netlist"
+import sys
+text = open(sys.argv[2]).read()
+for line in open(sys.argv[1]):
+    if not line.strip():
+        continue
+    instance, register = line.split()
+    old = "\\" + instance + " "
+    if text.count(old) != 1:
+        sys.exit(1)
+    text = text.replace(old, "\\" + register + " ")
+open(sys.argv[2], "w").write(text)
+EOF
+fi
 
 cp -r "$stages" "$work/in/stages"
 cp "$work/in/reference.v.boxes" "$work/in/netlist.v.boxes" 2>/dev/null

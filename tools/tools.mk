@@ -502,7 +502,8 @@ $(ECO2_RUN_DIR)/results/5_route.odb: $(ECO2_RUN_DIR)/keys/eco2.key
 	cp $(ECO2_BASE_DIR)/results/5_route.sdc $(ECO2_RUN_DIR)/results/5_route.sdc
 	python3 scripts/eco2_spares.py --gates eco/eco2/gates.tsv --netlist $(ECO2_BASE_DIR)/results/6_final.v \
 		--def $(ECO2_BASE_DIR)/results/6_final.def --tcl $(ECO2_RUN_DIR)/eco2/patch.tcl \
-		--csv $(ECO2_RUN_DIR)/eco2/spares_used.csv > $(ECO2_RUN_DIR)/eco2/summary.txt
+		--csv $(ECO2_RUN_DIR)/eco2/spares_used.csv --registers $(ECO2_RUN_DIR)/eco2/registers.txt \
+		> $(ECO2_RUN_DIR)/eco2/summary.txt
 	@cat $(ECO2_RUN_DIR)/eco2/summary.txt
 	DB_IN=$(ECO2_BASE_DIR)/results/6_final.odb ECO_PATCH=$(ECO2_RUN_DIR)/eco2/patch.tcl \
 	ROUTE_NETS=$(ECO2_RUN_DIR)/eco2/route_nets.txt DEF_OUT=$(ECO2_RUN_DIR)/eco2/connected.def \
