@@ -161,12 +161,26 @@ eco2-bench: eco2-source
 ECO2_SETTINGS = GRADE=1200 RUN=$(ECO2_RUN) DESIGN_JSON=$(ECO2_SRC)/design.json CONSTRAINTS=$(GRADE_CONSTRAINTS) \
 	FINAL_DIR=$(CURDIR)/$(ECO2_DIR)/final VIEWS_DIR=$(CURDIR)/$(ECO2_DIR)/views
 ECO2_CHECK_SETTINGS = $(ECO2_SETTINGS) CHECKS=$(ECO2_DIR)/checks SOURCE_DIR=$(ECO2_SRC) \
-	SYNTH_STAGES=build/flow/$(ECO2_RUN)/synth/stages FINAL_DEF=$(ECO2_DIR)/final/final.def \
+	SYNTH_STAGES=build/flow/$(ECO2_BASE)/synth/stages FINAL_DEF=$(ECO2_DIR)/final/final.def \
 	PLACED_DEF=$(ECO2_DIR)/final/final.def EQUIVALENCE_NETLIST=$(ECO2_DIR)/final/final.def \
+	EQ_REGISTER_NAMES=$(ECO2_RUN_DIR)/eco2/registers.txt \
 	STACK_GDS=$(ECO2_DIR)/final/final.gds FINAL_SPEF=$(ECO2_DIR)/views/$(notdir $(FINAL_SPEF))
 ECO2_KEEP = -o $(ECO2_RUN_DIR)/results/5_route.odb
 
-.PHONY: eco2 eco2-views eco2-checks eco2-ir
+.PHONY: eco2 eco2-views eco2-checks eco2-ir eco2-paths
+
+# The worst setup (SS) and hold (FF) path in func of each of ECO 2's own paths, on sign-off's
+# parasitics: from the hold-off register and its copy, into and out of the close register, the
+# ready's reset term in the region, and REVISION's read data
+ECO2_SIGNOFF ?= $(OUT)/shimmy_ilv_1200_eco2
+ECO2_PATHS := hold_off:PATH_FROM=u_spares.g33_sdfh0/CLK hold_seen:PATH_FROM=u_spares.g33_sdfh1/CLK \
+	close_ready_in:PATH_TO=u_spares.g23_sdfh1/D close_ready_out:PATH_FROM=u_spares.g23_sdfh1/CLK \
+	ready_reset:PATH_THROUGH=u_banks_sw.u_spares.g30_ao0/Y revision:PATH_THROUGH=u_spares.g36_ao1/Y
+eco2-paths:
+	@$(foreach entry,$(ECO2_PATHS),$(MAKE) --no-print-directory worst-paths-func_SS worst-paths-func_FF \
+		$(ECO2_CHECK_SETTINGS) WORST_SIGNOFF=$(ECO2_SIGNOFF) WORST_DIR=$(ECO2_DIR)/checks/paths/$(firstword $(subst :, ,$(entry))) \
+		$(lastword $(subst :, ,$(entry))) && \
+		sed -n '/^worst/,/^$$/p' $(ECO2_DIR)/checks/paths/$(firstword $(subst :, ,$(entry)))/*.log && ) true
 
 eco2: eco2-source
 	$(MAKE) --no-print-directory eco2-route

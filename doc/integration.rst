@@ -180,12 +180,17 @@ register's paths through the clamps and the return crossbar are timed over
 two cycles, on the ground that every output of the region is idle in the cycle
 before and the cycle after each change of the clamps. The slice delivers
 every outstanding load before it changes them, so a controller that keeps the
-rule has nothing to return then. A return of a tag it does not owe, taken in
-that window (``mem_rsp_ready`` of a region channel stays high for the cycle
-after the clamps close), would cross the clamps while they switch, on a path
-that is not timed for it. The clamp multicycle check runs the RTL and the
-final netlist through switches, BIST runs and unowed returns outside
-switches, and fails if a region output is active in that window.
+rule has nothing to return then. In releases 1.0 to 1.2, a return of a tag it
+does not owe, taken in that window (the region's return buffer still takes
+one in the cycle after the clamps close, while the port shows the ready
+clamped), would cross the clamps while they switch, on a path that is not
+timed for it. Release 1.3 keeps the window free itself: ``mem_rsp_ready`` of
+channels 4 to 7 goes low after the drain and the clamps wait until the region's
+return entries are empty (the interface specification, Mode changes). The
+clamp multicycle check runs the RTL and the final netlist through switches,
+BIST runs and unowed returns outside switches, and its window variant also
+with unowed returns around every change. Both fail if a region output is
+active in the window. The variant fails on 1.2 and passes on 1.3.
 
 Switching the region
 ====================
@@ -272,13 +277,16 @@ the edge *n* at which that drain is seen complete.
      - To four banks (power-down)
      - To eight banks (power-up)
    * - *n*
-     - Clamps close
+     - Clamps close (1.0 to 1.2). From 1.3, returns of channels 4 to 7 held
+       off from here, and the clamps close at *n* + 3 or later
      - Region clock enabled, region reset held
    * - *n* + 1
      - Region clock stopped, region reset asserted, hash on four banks
+       (from 1.3, one edge after the clamps close)
      - First of 16 edges that the region sees in reset
    * - *n* + 2
-     - Requests taken again, acknowledge raised
+     - Requests taken again, acknowledge raised (from 1.3, two edges after
+       the clamps close)
      -
    * - *n* + 16
      -
@@ -755,6 +763,40 @@ fixed energy per clock edge and so grows with the clock, VSS comes within
 0.03 points of the bar. Integration should use the real memory's power
 before the bump map is frozen for a 1.2 GHz column.
 
+Release 1.3: ECO 2 on the 1.2 GHz grade
+=======================================
+
+Release 1.3 is release 1.2's layout g05 with a metal-only change, so parts can
+be made from 1.2's base layers. Every cell keeps its place, orientation and
+fill, the 58 cells that the change needs are spare cells that g05 already
+holds, and only wires and vias on M1 to M5 differ. The outline, pins, pin
+order, bumps and supply straps are 1.2's, and so the chip places and powers
+it exactly as a 1.2 slice. Two things change at the ports.
+
+* REVISION at 0x07 reads 0x0000_0001. Releases 1.0 to 1.2 read 0 there, so
+  software can tell a 1.3 part from the others.
+* The slice itself keeps channels 4 to 7 from taking a return around every
+  change of the clamps (the interface specification, Mode changes), so the
+  clamp timing no longer rests on the channel controllers. A controller that
+  keeps the channel rule sees no change: ``mem_rsp_ready`` of channels 4 to
+  7 goes low only after every load of the switch has been delivered, and the
+  clamps close three ``clk`` cycles later than in 1.2, so a switch to four
+  banks is acknowledged three cycles later.
+
+Everything else is release 1.2's: throughput, latencies, every other register,
+the 833 ps clock and the port budgets. The hand-off views are those of 1.2,
+written from the ECO's layout, with three more: ``shimmy_ilv_changed_masks.txt``
+(the masks that differ from 1.2's GDS: M2 to M5 and V1 to V4),
+``shimmy_ilv_scan_chains.csv`` and ``shimmy_ilv_pin_order.csv``.
+``shimmy_ilv_spares.csv`` now marks the spares in use. Three spare flip-flops
+joined scan chains 4 and 9, so chain 4 is two flip-flops longer and chain 9
+one, and the tester's patterns must come from the new chain list. The parent's
+hold requirement at ``mem_rsp_data`` (Release 1.2) stands unchanged, because
+the ECO cannot touch those cells and clocks.
+
+The layout step and what it changed are described in the document ECO 2:
+region return hold-off.
+
 Hand-off views
 ==============
 
@@ -848,9 +890,16 @@ Known limits
 * The SRAMs' power is the stand-in Liberty's, so the power and drop figures
   that include it are estimates.
 * No ATPG was run.
-* The clamp register's two-cycle paths rest on the channel rule that no tag
-  is returned unowed during a mode change. Simulation asserts it on the RTL
-  and on the final netlist, but the slice cannot enforce it.
+* In releases 1.0 to 1.2, the clamp register's two-cycle paths rest on the
+  channel rule that no tag is returned unowed during a mode change.
+  Simulation asserts it on the RTL and on the final netlist, but those
+  releases cannot enforce it. From release 1.3 the slice meets it itself by
+  holding off returns on channels 4 to 7 around every change of the clamps.
+* From release 1.3, a return that a controller offers on channels 4 to 7
+  after a close's drain is never taken, since the clamps then hold
+  ``mem_rsp_ready`` low until the region is opened again. Only a tag that is
+  not owed can be offered then, and the controller must drop it when it is
+  powered down with channels 4 to 7.
 * After power-up, ``mem_req_row`` and ``mem_req_tag`` of channels 4 to 7 are
   unknown while their ``mem_req_valid`` is low, because the region's row and
   tag registers have no reset.

@@ -6,7 +6,8 @@ Each release of Shimmy-ILV is one routed layout of ``shimmy_ilv`` with a sign-of
 of its own, and every release builds from the same checkout. Release 1.0 is the layout r22 at
 1.1 GHz. Release 1.1 is r22 with ECO 1, the DROP_TAG register, as a functional ECO on r22's
 routed database (layout r22_eco1). The 1.2 GHz speed grade is a new full layout of release 1.1's
-function at 1.2 GHz (layout g05).
+function at 1.2 GHz (layout g05), and release 1.3 is g05 with ECO 2, a metal-only change built
+from its spare cells (layout g05_eco2).
 
 Release 1.0
 ===========
@@ -342,8 +343,51 @@ Sign-off runs
 - s17, ``--release`` on the same layout in the working tree with nothing pending:
   ``SIGNOFF PASS shimmy_ilv_1200: 30 passed`` (runs/s16_signoff_1200.rst).
 
-The grade's figures against 1.1's are in the integration notes (Release 1.2: the 1.2 GHz grade)
-and the README.
+Figures
+-------
+
+The figures come from the clean-clone run s16 at commit e59d8ea: its whole sign-off of g05, its
+``make grade-checks`` and its ``make grade-ir``. The integration notes (Release 1.2: the 1.2 GHz
+grade) set them against 1.1's.
+
+.. list-table:: Release 1.2 on g05 (s16 at commit e59d8ea)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured
+   * - Core clock
+     - 833 ps in func and half, all three modes timed at SS, TT and FF
+   * - Setup slack SS / TT / FF, func and half
+     - +27.9 / +124.6 / +168.5 ps
+   * - Setup slack SS / TT / FF, shift
+     - +594.9 / +675.1 / +720.3 ps
+   * - Hold slack SS / TT / FF
+     - +12.5 / +10.1 / +8.6 ps in func and half, +12.5 / +10.1 / +7.5 ps in shift
+   * - Port budgets
+     - met in sign-off with the specification's BUFx2 drivers; on the views without drivers
+       (``make grade-port-budgets``) every group but ``mem_rsp_data`` hold, at -10.6 ps
+   * - Throughput, latency without contention
+     - 3.85 loads per cycle, request 5 and return 4 cycles of the 833 ps clock
+   * - Outline, utilization
+     - 1.0's die, 54.4% at g05's placement and 56.6% routed
+   * - Pins and bumps
+     - 1.0's outline, ports, pin shapes and pin order (sign-off's frozen check against r22), 1.0's
+       supply pins and bump map
+   * - SLVT share
+     - 5,642 of 51,823 cells, 10.9%
+   * - Static drop VDD / VDD_SW / VSS
+     - 1.06 / 1.53 / 1.14% at 1.64 mW per SRAM, worst of five row offsets (``make grade-ir``), and
+       1.51 / 0.70 / 1.47% in sign-off at the workload's power
+   * - Cells
+     - 51,823 standard cells (480 of them spares) and 12 SRAMs placed, 41,914 synthesized, 551
+       clock buffers
+   * - SRAMs, scan, MBIST, clamps
+     - ``bist_fault`` passes on the RTL and both netlists, 16 chains of 42 to 702 flip-flops
+       (9,223) shift clean with the 80 spare flip-flops outside them, 1,072 clamped nets, clamp
+       simulation clean, also power-aware
+   * - Power at the workload
+     - 49.1 mW, 21.6 mW of it in the SRAMs
 
 What stayed open
 ----------------
@@ -354,3 +398,28 @@ What stayed open
 * The drop at the SRAMs' Liberty power comes to 2.37% on VSS against the 2.4% bar.
 * Everything open for 1.1 but the spare cells stays open.
 
+
+Release 1.3
+===========
+
+What it is
+----------
+
+Release 1.3 is release 1.2's layout g05 with ECO 2, a metal-only change built from g05's spare
+cells, so that parts can be made from 1.2's base layers. It adds the region return hold-off
+(channels 4 to 7 take no return around a change of the clamp register, which 1.2 left to the
+channel controllers) and REVISION at 0x07, which reads 1. Everything else is 1.2's function. Its
+configuration is signoff/shimmy_ilv_1200_eco2.toml with the specification's limits in
+signoff/shimmy_ilv_1200_eco2.limits.toml, which are the grade's.
+
+How it was built
+----------------
+
+``make eco2`` applies eco/eco2/rtl.patch and eco/eco2/tb.patch after ECO 1's patches to a copy of
+the sources (build/eco2/src), synthesizes the copy as the reference for equivalence, and joins 58
+spare cells of g05 on its final database as eco/eco2/gates.tsv lists them, with the touched nets
+routed on M1 to M5 and every other wire of g05 held. The design of the change, the gates, the scan
+and clock hookup and the layout step are in the document ECO 2: region return hold-off, and the
+run and its four attempts in runs/g05_eco2.rst. An independent review of the plan found the faults
+in rows V-1 to V-6 of the review table before the layout was built, and the layout's first
+attempts found the rest.

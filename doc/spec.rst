@@ -393,7 +393,12 @@ It then does one of the following.
      - Sequence after the drain
    * - Four banks
      - Close the clamps. In the next cycle stop the region clock, assert
-       ``region_reset`` and switch the hash to four banks.
+       ``region_reset`` and switch the hash to four banks. From release 1.3
+       the sequencer first holds off returns on channels 4 to 7
+       (``return_hold``) and closes the clamps only once the return buffers
+       have held off for a cycle with every return entry of channels 4 to 7
+       empty, which ``close_ready`` registers. That is three cycles after the
+       drain when no unowed return is about.
    * - Eight banks
      - Start the region clock with ``region_reset`` held for 16 cycles, so
        that every synchronous reset in the region sees several edges. Then
@@ -468,6 +473,12 @@ cells count as placed cells in the cell figures and in the SLVT share, which
 they lower slightly, and their only power is leakage. Their outputs drive
 nothing, so they cross no clamp.
 
+Release 1.3 (ECO 2) puts 58 of them to use, two in PD_SW and 56 on VDD, and
+leaves 382 free (see ECO 2: region return hold-off). The two in PD_SW read only
+the region's reset and the hold-off from the always-on side and drive the
+region's return buffers, and the gates on VDD read only always-on signals and
+clamp outputs, so no new signal leaves PD_SW without a clamp.
+
 The clamp simulation runs the final netlist in four states with the region's
 outputs unknown while clamped, and no always-on output may become unknown.
 On run r22 all 1,072 clamp inputs are held at X while 128 loads run on banks 0
@@ -516,8 +527,11 @@ The 80 spare flip-flops of the 1.2 GHz grade are in no chain. Their data,
 scan and clock inputs are tied low, so they hold no function and test nothing,
 and scan coverage counts only the chained flip-flops (9,223 on run g05). An ECO
 that puts a spare flip-flop to use must also stitch it into a chain, or list it
-as unscanned. The floorplan and scan shift checks count the spares apart and
-fail if one of them is found in a chain.
+as unscanned. The floorplan and scan shift checks count a spare whose data
+input is off its tie net as a scan flip-flop, count the free spares apart, and
+fail if a free spare is found in a chain. Release 1.3 stitches its three used
+spare flip-flops into chains 4 (two) and 9 (one), so 9,226 flip-flops are
+chained on its layout and 77 spare flip-flops are free.
 
 Memory BIST covers all twelve SRAMs. ``u_bist`` runs March C- (up w0, up r0 w1,
 up r1 w0, down r0 w1, down r1 w0, up r0), one operation per cycle and all
@@ -973,10 +987,14 @@ The paths from the clamp register are the one multicycle exception. The
 register fans out to all 1,072 clamps, and its buffer tree lies in series with
 the clamps and the return crossbar, which missed by 89 ps in one cycle on the
 placed run r02. It changes only while the slice is drained and every valid
-that leaves the region is low, so its paths get two cycles for setup. That
-holds only while no channel returns a tag it does not owe during a switch,
-which the integration notes forbid and the clamp multicycle check tests on
-the RTL and the final netlist.
+that leaves the region is low, so its paths get two cycles for setup. In
+releases 1.0 to 1.2 that holds only while no channel returns a tag it does
+not owe during a switch, which the integration notes forbid. From release 1.3
+the slice itself holds off returns on channels 4 to 7 around every change of
+the register (the interface specification, Mode changes). The clamp
+multicycle check tests both on the RTL and the final netlist, and its window
+variant, with unowed returns offered around every change, fails on 1.2 and
+passes on 1.3.
 
 Sign-off on run r22 (s10) meets every mode at every corner with extracted
 parasitics. The worst setup slack is +30.6 ps at SS in func and half

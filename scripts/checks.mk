@@ -23,6 +23,7 @@ EQUIVALENCE_NETLIST ?= $(PLACED_DEF)
 
 EQUIVALENCE := tools/eq_check.sh
 EQ_BUDGET_S ?= 900
+EQ_REGISTER_NAMES ?=
 SIMULATE := tools/sim_run.sh
 UPF_READ := tools/upf_read.sh
 
@@ -64,6 +65,7 @@ pin-order:
 # Equivalence of the placed netlist with the RTL
 check-equivalence:
 	EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) \
+	EQ_REGISTER_NAMES=$(EQ_REGISTER_NAMES) \
 	RTL_FILES="$(SOURCE_FILES)" $(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_STAGES) $(CHECKS)/equivalence
 
 # Final netlist, written from the final layout
@@ -468,6 +470,7 @@ worst-paths-%:
 	@mkdir -p $(WORST_DIR)
 	@FINAL_DEF=$(WORST_DEF) RAM_LEF=$(WORST_RAM_LEF) CHECK_SPEF=$(WORST_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef \
 	MODE_SDC=$(CONSTRAINTS)/$(firstword $(subst _, ,$*)).sdc CORNER=$(lastword $(subst _, ,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PATH_FROM='$(PATH_FROM)' PATH_THROUGH='$(PATH_THROUGH)' PATH_TO='$(PATH_TO)' \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(WORST_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/$*.log 2>&1; \
 	grep -q '^worst' $(WORST_DIR)/$*.log \
 		|| { grep '^FAIL' $(WORST_DIR)/$*.log || echo "FAIL worst_paths: $* did not finish (see $(WORST_DIR)/$*.log)"; exit 1; }

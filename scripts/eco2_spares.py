@@ -16,6 +16,7 @@ parser.add_argument("--netlist", required=True, help="routed netlist of the star
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the start layout")
 parser.add_argument("--tcl", required=True)
 parser.add_argument("--csv", required=True)
+parser.add_argument("--registers", required=True, help="spare flip-flop and RTL register, one pair a line")
 args = parser.parse_args()
 
 # Netlist: instance -> (cell, {pin: net}), net -> [(instance, pin)]
@@ -70,12 +71,15 @@ def existing(reference):
         sys.exit(f"FAIL eco2 spares: no net on {reference} in the start netlist")
     return net
 
-operations, used = [], []
+operations, used, registers = [], [], []
 for line in open(args.gates):
     line = line.rstrip("\n")
     if not line.strip() or line.startswith("#"):
         continue
     fields = line.split("\t")
+    if fields[0] == "register":
+        registers.append(fields[1:3])
+        continue
     if fields[0] == "rewire":
         instance, pin = fields[1].rsplit("/", 1)
         existing(fields[1])
@@ -108,5 +112,12 @@ with open(args.csv, "w", newline="") as handle:
     writer.writerow(["gate", "instance", "cell", "x_um", "y_um", "supply"])
     for gate, spare, cell in used:
         writer.writerow([gate, spare, cell, f"{place[spare][0]:.3f}", f"{place[spare][1]:.3f}", supply_of[spare]])
+spare_of = {gate: spare for gate, spare, _ in used}
+with open(args.registers, "w") as handle:
+    for gate, register in registers:
+        if gate not in spare_of:
+            sys.exit(f"FAIL eco2 spares: register {register} names no gate {gate}")
+        handle.write(f"{spare_of[gate]}\t{register}\n")
+
 groups = sorted({re.search(r"g(\d+)_", spare).group(1) for _, spare, _ in used})
 print(f"eco2 spares: {len(used)} spares in groups {' '.join(groups)}")

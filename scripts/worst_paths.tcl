@@ -33,7 +33,19 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $::env(CHECK_SPEF)
 
-set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+# PATH_FROM, PATH_THROUGH and PATH_TO narrow the search to the paths of one pin
+set selection {}
+foreach {name option} {PATH_FROM -from PATH_THROUGH -through PATH_TO -to} {
+    if {[info exists ::env($name)] && $::env($name) != ""} {
+        set pins [get_pins -quiet $::env($name)]
+        if {$pins == ""} {
+            puts "FAIL worst_paths: no pin $::env($name)"
+            exit 1
+        }
+        lappend selection $option $pins
+    }
+}
+set path_end [lindex [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -sort_by_slack] 0]
 if {$path_end == ""} {
     puts "FAIL worst_paths: no $check path in $mode at $corner"
     exit 1
@@ -110,6 +122,11 @@ if {[$start_pin is_top_level_port]} {
 }
 
 puts "worst $check, $mode at $corner: slack $slack ps"
+foreach {name option} {PATH_FROM from PATH_THROUGH through PATH_TO to} {
+    if {[info exists ::env($name)] && $::env($name) != ""} {
+        puts "  (paths $option $::env($name) only)"
+    }
+}
 if {$launch_label == "reference"} {
     puts "  (reference: the register clock pin that the port's budget counts from)"
 }

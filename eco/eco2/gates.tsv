@@ -1,7 +1,8 @@
 # ECO 2 in g05's spare cells, one gate a line, tab separated: name, cell, anchor instance whose
 # place picks the spare (nearest free one of that cell), supply of the spare group, then the
 # connections. A net written as =INSTANCE/PIN is the net on that pin in g05, before any change;
-# any other name is a new net. "rewire" moves an existing pin onto a new net.
+# any other name is a new net. "rewire" moves an existing pin onto a new net, and "register"
+# names the RTL register that a spare flip-flop implements, for the equivalence checks.
 #
 # REVISION at 0x07: core_rdata[0] loads 1 in EXECUTE for a read of 0x07
 rev_state_addr	NOR2x1	u_csr.core_rdata[0]$_DFFE_PP_	ao	A:=u_csr.state[0]$_SDFFE_PP0P_/QN	B:=u_csr.addr_q[2]$_DFFE_PP_/QN	Y:eco2_rev_s0_a2
@@ -42,6 +43,8 @@ hold_next	AO22x1	u_csr.state[2]$_SDFFE_PP0P_	ao	A1:eco2_drain_closing	A2:=u_csr.
 hold_register	SDFHx1	u_csr.state[2]$_SDFFE_PP0P_	ao	D:eco2_return_hold_next	QN:eco2_return_hold_n	CLK:=g_rob[0].u_rob.head[2]$_SDFF_PP0_/CLK	SE:=g_rob[0].u_rob.head[2]$_SDFF_PP0_/SE	SI:=u_csr.state[2]$_SDFFE_PP0P_/QN
 hold_seen_register	SDFHx1	u_csr.state[2]$_SDFFE_PP0P_	ao	D:eco2_return_hold	QN:eco2_return_hold_seen_n	CLK:=g_rob[0].u_rob.head[2]$_SDFF_PP0_/CLK	SE:=g_rob[0].u_rob.head[2]$_SDFF_PP0_/SE	SI:eco2_return_hold_n
 rewire	g_rob[0].u_rob.head[2]$_SDFF_PP0_/SI	eco2_return_hold_seen_n
+register	hold_register	u_csr.return_hold
+register	hold_seen_register	u_csr.return_hold_seen
 hold_seen	INVx1	u_csr.state[2]$_SDFFE_PP0P_	ao	A:eco2_return_hold_seen_n	Y:eco2_return_hold_seen
 hold_buffer	BUFx4	u_csr.state[2]$_SDFFE_PP0P_	ao	A:eco2_return_hold	Y:eco2_return_hold_far
 hold_seen_buffer	BUFx4	u_csr.state[2]$_SDFFE_PP0P_	ao	A:eco2_return_hold_seen	Y:eco2_return_hold_seen_far
@@ -84,6 +87,7 @@ close_ready_late	NAND2x1	u_clamp.u_and[186]	ao	A:eco2_idle_8b	B:eco2_return_hold
 close_ready_next	NOR2x1	u_clamp.u_and[180]	ao	A:eco2_busy_07	B:eco2_close_ready_late_n	Y:eco2_close_ready_next
 close_ready_register	SDFHx1	u_clamp.u_and[180]	ao	D:eco2_close_ready_next	QN:eco2_close_ready_n	CLK:=u_banks_on.g_bank[0].u_bank.u_rbuf.data[111]$_DFFE_PP_/CLK	SE:=u_banks_on.g_bank[0].u_bank.u_rbuf.data[111]$_DFFE_PP_/SE	SI:=u_banks_on.g_bank[2].u_bank.u_rbuf.data[113]$_DFFE_PP_/QN
 rewire	u_banks_on.g_bank[0].u_bank.u_rbuf.data[111]$_DFFE_PP_/SI	eco2_close_ready_n
+register	close_ready_register	u_csr.close_ready
 close_ready_buffer	BUFx4	u_clamp.u_and[180]	ao	A:eco2_close_ready_n	Y:eco2_close_ready_far_n
 #
 # Ready of channels 4 to 7 held low, in the region. Each return buffer's ready_q loads the OR of
