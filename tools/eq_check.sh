@@ -3,7 +3,8 @@
 #
 # usage: tools/eq_check.sh NETLIST STAGES_DIR WORK_DIR
 #   NETLIST     gate-level Verilog (a .def is first written out as Verilog by OpenROAD)
-#   STAGES_DIR  the --stages folder of the synthesis run that made the netlist
+#   STAGES_DIR  the --stages folder of the synthesis run that made the netlist; for a metal-only
+#               ECO, that of the start layout and that of the patched copy, joined by a colon
 #   WORK_DIR    build folder for this check
 # Environment: EQ_THREADS (4), EQ_BUDGET_S (1800), PLATFORM_DIR, RTL_FILES (else design.json),
 #   EQ_REGISTER_NAMES (optional: a file of 'instance<TAB>RTL register' pairs, for spare
@@ -24,7 +25,9 @@ fail() {
 }
 
 [ -f "$netlist" ] || fail "no netlist at $netlist"
-[ -f "$stages/ladder.txt" ] || fail "no synthesis stages in $stages"
+for folder in ${stages//:/ }; do
+    [ -f "$folder/ladder.txt" ] || fail "no synthesis stages in $folder"
+done
 if [ -z "${RTL_FILES:-}" ]; then
     RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
         || fail "design.json gives no source list"
@@ -113,7 +116,13 @@ open(sys.argv[2], "w").write(text)
 EOF
 fi
 
-cp -r "$stages" "$work/in/stages"
+hints=""
+count=0
+for folder in ${stages//:/ }; do
+    cp -r "$folder" "$work/in/stages$count"
+    hints="$hints'in/stages$count', "
+    count=$((count + 1))
+done
 cp "$work/in/reference.v.boxes" "$work/in/netlist.v.boxes" 2>/dev/null
 
 # Job
@@ -131,7 +140,7 @@ coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: [${hints%, }]
 threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
