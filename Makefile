@@ -161,7 +161,7 @@ eco2-bench: eco2-source
 ECO2_SETTINGS = GRADE=1200 RUN=$(ECO2_RUN) DESIGN_JSON=$(ECO2_SRC)/design.json CONSTRAINTS=$(GRADE_CONSTRAINTS) \
 	FINAL_DIR=$(CURDIR)/$(ECO2_DIR)/final VIEWS_DIR=$(CURDIR)/$(ECO2_DIR)/views
 ECO2_CHECK_SETTINGS = $(ECO2_SETTINGS) CHECKS=$(ECO2_DIR)/checks SOURCE_DIR=$(ECO2_SRC) \
-	SYNTH_STAGES=build/flow/$(ECO2_BASE)/synth/stages FINAL_DEF=$(ECO2_DIR)/final/final.def \
+	SYNTH_STAGES=build/flow/$(ECO2_BASE)/synth/stages:build/flow/$(ECO2_RUN)/synth/stages FINAL_DEF=$(ECO2_DIR)/final/final.def \
 	PLACED_DEF=$(ECO2_DIR)/final/final.def EQUIVALENCE_NETLIST=$(ECO2_DIR)/final/final.def \
 	EQ_REGISTER_NAMES=$(ECO2_RUN_DIR)/eco2/registers.txt \
 	STACK_GDS=$(ECO2_DIR)/final/final.gds FINAL_SPEF=$(ECO2_DIR)/views/$(notdir $(FINAL_SPEF))
