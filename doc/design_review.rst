@@ -848,3 +848,16 @@ checks and drop on the ECO's files.
        final netlist too, and offers returns on all four channels over the
        whole switch, so that some wait for the crossbar.
      - Sign-off bench and gatesim on ECO 2 (runs/eco2_r01.rst).
+   * - V-7
+     - In a clone whose build folder is a plain folder inside it, as CI makes it, git took the
+       patched copy's staging folder for part of the project's repository and skipped every
+       file of a git-style patch outside that folder, with exit 0. ECO 1's testbench patch was
+       skipped that way, so CI's ECO 1 and grade benches ran the block's testbench on the
+       patched RTL (the CI rehearsals before this one show "Skipped patch" twelve times), and
+       ECO 2's testbench patch then did not build. Sign-off runs built elsewhere (s13, s15, s16,
+       whose build folder lay outside the clone) applied it.
+     - serious
+     - ``scripts/eco_source.py`` keeps git from looking above the staging folder
+       (``GIT_CEILING_DIRECTORIES``) and fails on any skipped file.
+     - CI rehearsal in a clean clone (runs/g05_eco2.rst): every patch applies, and the ECO 2
+       bench builds and passes.

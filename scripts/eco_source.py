@@ -27,11 +27,16 @@ with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.out)) 
     for folder in ("rtl", "tb", "sim"):
         shutil.copytree(os.path.join(root, folder), os.path.join(stage, folder))
     shutil.copy(os.path.join(root, "design.json"), stage)
+    # Inside a clone whose build folder is a plain folder, git would take the staging folder
+    # for part of the project's repository and skip every path of a git-style patch outside
+    # it. The ceiling keeps git from looking above the staging folder, and a skipped file fails.
+    environment = dict(os.environ, GIT_CEILING_DIRECTORIES=os.path.dirname(os.path.abspath(stage)))
     for patch in args.patches:
         result = subprocess.run(["git", "apply", "--verbose", "--unsafe-paths", "--directory=",
-                                 os.path.abspath(patch)], cwd=stage, capture_output=True, text=True)
+                                 os.path.abspath(patch)], cwd=stage, capture_output=True, text=True,
+                                env=environment)
         sys.stdout.write(result.stderr)
-        if result.returncode != 0:
+        if result.returncode != 0 or "Skipped patch" in result.stderr:
             sys.exit(f"FAIL eco source: {patch} does not apply")
 
     # The copy's design description names the copied files from the project root
