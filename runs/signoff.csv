@@ -19,6 +19,47 @@ shimmy_ilv,setup_slack_ns,0.03058
 shimmy_ilv,synth_cells,41512
 shimmy_ilv,timed_endpoints,59886
 shimmy_ilv,wire_length_um,424865
+shimmy_ilv_1200,bench_cycles,2756
+shimmy_ilv_1200,bench_loads_per_cycle,3.85
+shimmy_ilv_1200,bench_request_latency_cycles,5
+shimmy_ilv_1200,bench_return_latency_cycles,4
+shimmy_ilv_1200,bench_window_end_ns,1723
+shimmy_ilv_1200,bench_window_start_ns,388
+shimmy_ilv_1200,cell_area_um2,7265.49
+shimmy_ilv_1200,core_area_um2,18801.2
+shimmy_ilv_1200,die_area_um2,20079.4
+shimmy_ilv_1200,excepted_endpoints,1656
+shimmy_ilv_1200,exceptions,17
+shimmy_ilv_1200,hold_slack_ns,0.007537
+shimmy_ilv_1200,max_delays_ns,10.833
+shimmy_ilv_1200,multicycles,3
+shimmy_ilv_1200,period_ns,0.833
+shimmy_ilv_1200,power_mw,49.1115
+shimmy_ilv_1200,setup_slack_ns,0.027914
+shimmy_ilv_1200,synth_cells,41914
+shimmy_ilv_1200,timed_endpoints,60108
+shimmy_ilv_1200,wire_length_um,425482
+shimmy_ilv_1200_eco2,bench_cycles,2756
+shimmy_ilv_1200_eco2,bench_loads_per_cycle,3.85
+shimmy_ilv_1200_eco2,bench_request_latency_cycles,5
+shimmy_ilv_1200_eco2,bench_return_latency_cycles,4
+shimmy_ilv_1200_eco2,bench_window_end_ns,1723
+shimmy_ilv_1200_eco2,bench_window_start_ns,388
+shimmy_ilv_1200_eco2,cell_area_um2,7265.49
+shimmy_ilv_1200_eco2,core_area_um2,18801.2
+shimmy_ilv_1200_eco2,die_area_um2,20079.4
+shimmy_ilv_1200_eco2,eco_nets_rerouted,111
+shimmy_ilv_1200_eco2,excepted_endpoints,1658
+shimmy_ilv_1200_eco2,exceptions,17
+shimmy_ilv_1200_eco2,hold_slack_ns,0.00753
+shimmy_ilv_1200_eco2,max_delays_ns,10.833
+shimmy_ilv_1200_eco2,multicycles,3
+shimmy_ilv_1200_eco2,period_ns,0.833
+shimmy_ilv_1200_eco2,power_mw,49.1326
+shimmy_ilv_1200_eco2,setup_slack_ns,0.027892
+shimmy_ilv_1200_eco2,synth_cells,42430
+shimmy_ilv_1200_eco2,timed_endpoints,60126
+shimmy_ilv_1200_eco2,wire_length_um,427171
 shimmy_ilv_eco1,bench_cycles,2723
 shimmy_ilv_eco1,bench_loads_per_cycle,3.85
 shimmy_ilv_eco1,bench_request_latency_cycles,5
@@ -40,23 +81,3 @@ shimmy_ilv_eco1,setup_slack_ns,0.03098
 shimmy_ilv_eco1,synth_cells,41490
 shimmy_ilv_eco1,timed_endpoints,60108
 shimmy_ilv_eco1,wire_length_um,428748
-shimmy_ilv_1200,bench_cycles,2756
-shimmy_ilv_1200,bench_loads_per_cycle,3.85
-shimmy_ilv_1200,bench_request_latency_cycles,5
-shimmy_ilv_1200,bench_return_latency_cycles,4
-shimmy_ilv_1200,bench_window_end_ns,1723
-shimmy_ilv_1200,bench_window_start_ns,388
-shimmy_ilv_1200,cell_area_um2,7265.49
-shimmy_ilv_1200,core_area_um2,18801.2
-shimmy_ilv_1200,die_area_um2,20079.4
-shimmy_ilv_1200,excepted_endpoints,1656
-shimmy_ilv_1200,exceptions,17
-shimmy_ilv_1200,hold_slack_ns,0.007537
-shimmy_ilv_1200,max_delays_ns,10.833
-shimmy_ilv_1200,multicycles,3
-shimmy_ilv_1200,period_ns,0.833
-shimmy_ilv_1200,power_mw,49.1115
-shimmy_ilv_1200,setup_slack_ns,0.027914
-shimmy_ilv_1200,synth_cells,41914
-shimmy_ilv_1200,timed_endpoints,60108
-shimmy_ilv_1200,wire_length_um,425482
