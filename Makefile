@@ -167,7 +167,12 @@ ECO2_CHECK_SETTINGS = $(ECO2_SETTINGS) CHECKS=$(ECO2_DIR)/checks SOURCE_DIR=$(EC
 	STACK_GDS=$(ECO2_DIR)/final/final.gds FINAL_SPEF=$(ECO2_DIR)/views/$(notdir $(FINAL_SPEF))
 ECO2_KEEP = -o $(ECO2_RUN_DIR)/results/5_route.odb
 
-.PHONY: eco2 eco2-views eco2-checks eco2-ir eco2-paths
+.PHONY: eco2 eco2-views eco2-checks eco2-ir eco2-paths eco2-picture
+
+# Picture of ECO 2's layout with the spares it uses highlighted
+eco2-picture: eco2
+	$(MAKE) --no-print-directory layout-picture $(ECO2_SETTINGS) $(ECO2_KEEP) IMAGE_OUT=$(CURDIR)/doc/images/layout_eco2.png \
+		IMAGE_HIGHLIGHT="$$(tail -n +2 $(ECO2_RUN_DIR)/eco2/spares_used.csv | cut -d, -f2 | tr '\n' ' ')"
 
 # The worst setup (SS) and hold (FF) path in func of each of ECO 2's own paths, on sign-off's
 # parasitics: from the hold-off register and its copy, into and out of the close register, the
