@@ -163,7 +163,7 @@ ECO2_SETTINGS = GRADE=1200 RUN=$(ECO2_RUN) DESIGN_JSON=$(ECO2_SRC)/design.json C
 ECO2_CHECK_SETTINGS = $(ECO2_SETTINGS) CHECKS=$(ECO2_DIR)/checks SOURCE_DIR=$(ECO2_SRC) \
 	SYNTH_STAGES=build/flow/$(ECO2_BASE)/synth/stages:build/flow/$(ECO2_RUN)/synth/stages FINAL_DEF=$(ECO2_DIR)/final/final.def \
 	PLACED_DEF=$(ECO2_DIR)/final/final.def EQUIVALENCE_NETLIST=$(ECO2_DIR)/final/final.def \
-	EQ_REGISTER_NAMES=$(ECO2_RUN_DIR)/eco2/registers.txt \
+	EQ_REGISTER_NAMES=$(ECO2_RUN_DIR)/eco2/registers.txt EQ_BUDGET_S=1800 \
 	STACK_GDS=$(ECO2_DIR)/final/final.gds FINAL_SPEF=$(ECO2_DIR)/views/$(notdir $(FINAL_SPEF))
 ECO2_KEEP = -o $(ECO2_RUN_DIR)/results/5_route.odb
 

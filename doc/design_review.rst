@@ -799,7 +799,7 @@ checks and drop on the ECO's files.
        it again. The step fails on a touched net with wiring on M6 or above
        (it stopped on ``net2744``, which was then not used), and sign-off
        timing and the clock skew check judge the rerouted nets.
-     - Sign-off slack and clock skew on ECO 2 (runs/eco2_r01.rst).
+     - Sign-off slack and clock skew on ECO 2 (runs/g05_eco2.rst).
    * - V-3
      - The scan and clock skew checks counted every spare flip-flop apart
        and failed on any in a chain, so a used spare would either fail them
@@ -809,7 +809,7 @@ checks and drop on the ECO's files.
        scan flip-flop and a clock sink; a free spare in a chain still fails
        (the bad input now ties the renamed flop's data input like a free
        spare's). The hookup is written out in ``eco/eco2/gates.tsv``.
-     - ``make eco2-checks`` and ``make check-cases`` (runs/eco2_r01.rst).
+     - ``make eco2-checks`` and ``make check-cases`` (runs/g05_eco2.rst).
    * - V-4
      - The gates rest on RTL facts that the plan did not trace: EIGHT_BANKS
        is the current mode until CLOSE, ``run_bist`` is set for the whole
@@ -837,17 +837,22 @@ checks and drop on the ECO's files.
        (``close_ready``); the clamps close three cycles after the drain
        instead of one.
      - The flow's final report on the routed ECO, and sign-off slack
-       (runs/eco2_r01.rst).
+       (runs/g05_eco2.rst).
    * - V-6
      - The plan's tests ran the new bench test on the RTL only, had no case
        that keeps returns waiting in the region across the close, no core
        reset in the middle of a switch, and no read of addresses beside
        0x07.
      - minor
-     - The bench's hold-off test runs in sign-off's gate simulations on the
-       final netlist too, and offers returns on all four channels over the
-       whole switch, so that some wait for the crossbar.
-     - Sign-off bench and gatesim on ECO 2 (runs/eco2_r01.rst).
+     - The bench's hold-off test runs at the end of the mode switch run, so
+       sign-off's gate simulations run it on the synthesized and final
+       netlists too. It sweeps trains of unowed returns on two of channels 4
+       to 7 over offsets from four cycles before the drain to nineteen after
+       it, over 24 switches and BIST runs in both modes. The clamp window
+       check offers returns on all four channels. REVISION is read and
+       written, and the unmapped-address read moved to 0x08. A core reset in
+       the middle of a switch is not among the new cases.
+     - Sign-off bench and gatesim on ECO 2 (e2s1, runs/g05_eco2.rst).
    * - V-7
      - In a clone whose build folder is a plain folder inside it, as CI makes it, git took the
        patched copy's staging folder for part of the project's repository and skipped every
