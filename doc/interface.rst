@@ -462,9 +462,10 @@ edge at which the clamps close.
   so no return is taken on them at edge *D* + 2 or later. The clamps then
   keep it low for as long as the mode is four banks.
 * The clamps close at *C* = *D* + 3, three cycles later than in release
-  1.2, when no return of channels 4 to 7 was taken in the last cycles up to
-  *D* + 1. A return taken then delays *C* until it has left its channel's
-  return buffer for the return crossbar, normally by a cycle or two.
+  1.2, when no return of channels 4 to 7 waits in a return buffer for the
+  return crossbar in the cycle that follows edge *D* + 1. A return that
+  waits then, such as one taken at edge *D* + 1, delays *C* by as many
+  cycles as it waits, normally one or two.
 * Going to eight banks, the return buffers of channels 4 to 7 leave reset at
   the edge *O* at which the clamps open, so ``mem_rsp_ready`` stays low until
   after edge *O* + 1 and the first return can be taken at edge *O* + 2. This

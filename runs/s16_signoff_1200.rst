@@ -115,7 +115,7 @@ ECO's (7,751 flip-flops, chains 4, 5, 6 and 8 at 705, 705, 707 and 712). The blo
 exited 0 with ``make signoff: 0 steps failed, 183 minutes``, every lane with none failed.
 
 The grade's own checks passed as they had on g05 in the working tree: floorplan (SLVT 6.2% at
-placement), pin order, equivalence (eqcheck exit 0), reset X, clamp simulation and the
+placement), pin order, equivalence (exit 0 of the equivalence checker), reset X, clamp simulation and the
 power-aware clamp simulation (7,815 always-on flip-flops), UPF,
 scan shift (9,223 flip-flops in 16 chains), boundary, cells (SLVT 5,642 of 51,823, 10.9%),
 clock skew at SS, TT and FF (80 spare flops tied off), the clamp multicycle checks, and the
