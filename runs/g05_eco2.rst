@@ -84,6 +84,71 @@ Spares used and left, from the hand-off list ``shimmy_ilv_spares.csv``:
      - 2: 1 AO22, 1 BUFx4
      - 86: 16 each of SDFH, INV, NAND2 and NOR2, 15 AO22, 7 BUFx4
 
+The spares used, each with the gate of eco/eco2/gates.tsv that it implements, its lower left
+corner and supply (build/flow/g05_eco2/eco2/spares_used.csv):
+
+.. code-block:: text
+
+   gate                  spare                              cell      x um     y um    supply
+   rev_state_addr        u_spares.g36_nor1                  NOR2x1      6.156   39.690  VDD
+   rev_addr_low          u_spares.g36_nor0                  NOR2x1      5.832   39.690  VDD
+   rev_ones              u_spares.g36_nand1                 NAND2x1     5.454   39.420  VDD
+   rev_state_write       u_spares.g36_nand0                 NAND2x1     5.346   39.690  VDD
+   rev_addr_high         u_spares.g37_nand0                 NAND2x1    11.664   39.960  VDD
+   rev_addr3             u_spares.g36_inv0                  INVx1       5.670   39.690  VDD
+   rev_zeros_state       u_spares.g37_nor0                  NOR2x1     12.852   39.420  VDD
+   rev_zeros_addr        u_spares.g37_nor1                  NOR2x1     13.716   39.420  VDD
+   rev_zeros             u_spares.g37_nand1                 NAND2x1    12.366   39.690  VDD
+   rev_read              u_spares.g32_nor0                  NOR2x1     12.096   36.450  VDD
+   rev_data              u_spares.g36_ao1                   AO22x1      7.074   39.690  VDD
+   drain_low             u_spares.g32_nor1                  NOR2x1     12.906   36.450  VDD
+   drain_high            u_spares.g32_nand1                 NAND2x1    11.718   36.450  VDD
+   drain_reset           u_spares.g33_nand0                 NAND2x1    16.956   36.720  VDD
+   drain                 u_spares.g33_nor0                  NOR2x1     17.010   35.910  VDD
+   drain_n               u_spares.g33_inv0                  INVx1      16.092   36.720  VDD
+   run_bist              u_spares.g32_inv1                  INVx1      11.070   36.450  VDD
+   closing               u_spares.g33_nor1                  NOR2x1     17.388   36.450  VDD
+   closing_n             u_spares.g32_inv0                  INVx1      10.908   36.450  VDD
+   drain_closing         u_spares.g34_nor1                  NOR2x1     12.366   42.390  VDD
+   close_wait_n          u_spares.g32_nand0                 NAND2x1    11.394   36.450  VDD
+   close_wait            u_spares.g34_nor0                  NOR2x1     12.042   42.390  VDD
+   close_wait_inv        u_spares.g33_inv1                  INVx1      16.470   36.720  VDD
+   hold                  u_spares.g37_inv0                  INVx1      11.448   39.960  VDD
+   hold_next             u_spares.g32_ao0                   AO22x1     12.420   36.450  VDD
+   hold_register         u_spares.g33_sdfh0                 SDFHx1     13.824   36.450  VDD
+   hold_seen_register    u_spares.g33_sdfh1                 SDFHx1     15.282   36.450  VDD
+   hold_seen             u_spares.g37_inv1                  INVx1      11.016   39.960  VDD
+   hold_buffer           u_spares.g32_buf0                  BUFx4      13.230   36.450  VDD
+   hold_seen_buffer      u_spares.g37_buf0                  BUFx4      13.932   39.690  VDD
+   state0_old_n          u_spares.g06_inv1                  INVx1      14.742   30.240  VDD
+   state0_next           u_spares.g33_nand1                 NAND2x1    17.172   36.990  VDD
+   state1_old_n          u_spares.g34_inv1                  INVx1      11.178   42.660  VDD
+   state1_next           u_spares.g34_nand1                 NAND2x1    11.718   42.390  VDD
+   state2_old_n          u_spares.g06_inv0                  INVx1      14.904   30.240  VDD
+   state2_next           u_spares.g06_nor0                  NOR2x1     15.876   30.240  VDD
+   state3_old_n          u_spares.g35_inv1                  INVx1      17.064   42.120  VDD
+   state3_next           u_spares.g06_nor1                  NOR2x1     16.200   30.240  VDD
+   close_wait_buffer     u_spares.g33_buf0                  BUFx4      17.334   35.910  VDD
+   clamp_wait_n          u_spares.g15_inv1                  INVx1      99.198   49.950  VDD
+   clamp_now             u_spares.g15_inv0                  INVx1      98.766   50.220  VDD
+   clamp_next            u_spares.g15_ao0                   AO22x1    100.494   50.220  VDD
+   busy_01               u_spares.g23_ao1                   AO22x1     73.332   90.180  VDD
+   busy_23               u_spares.g23_ao0                   AO22x1     72.522   89.910  VDD
+   busy_45               u_spares.g20_ao0                   AO22x1     73.008   70.470  VDD
+   busy_67               u_spares.g20_ao1                   AO22x1     73.170   69.930  VDD
+   busy_89               u_spares.g22_ao1                   AO22x1     51.246   89.910  VDD
+   busy_ab               u_spares.g22_ao0                   AO22x1     51.246   89.640  VDD
+   idle_03               u_spares.g23_nor0                  NOR2x1     72.198   89.910  VDD
+   idle_47               u_spares.g23_nor1                  NOR2x1     71.874   89.910  VDD
+   idle_8b               u_spares.g20_nor1                  NOR2x1     72.576   70.740  VDD
+   busy_07               u_spares.g23_nand1                 NAND2x1    71.550   89.910  VDD
+   close_ready_late      u_spares.g23_nand0                 NAND2x1    70.902   89.910  VDD
+   close_ready_next      u_spares.g20_nor0                  NOR2x1     71.928   70.740  VDD
+   close_ready_register  u_spares.g23_sdfh1                 SDFHx1     69.552   89.910  VDD
+   close_ready_buffer    u_spares.g23_buf0                  BUFx4      73.818   90.180  VDD
+   hold_region_buffer    u_banks_sw.u_spares.g29_buf0       BUFx4     116.262   91.800  VDD_SW
+   ready_reset           u_banks_sw.u_spares.g30_ao0        AO22x1    137.052   92.070  VDD_SW
+
 Of the 80 spare flip-flops 77 are left, 61 of them on VDD. The groups beside ``u_csr`` are now
 short of NOR2 and INV, and a further change there would draw on the grid groups 6 and 12, 15 to
 20 um away.
