@@ -167,7 +167,10 @@ ECO2_CHECK_SETTINGS = $(ECO2_SETTINGS) CHECKS=$(ECO2_DIR)/checks SOURCE_DIR=$(EC
 	STACK_GDS=$(ECO2_DIR)/final/final.gds FINAL_SPEF=$(ECO2_DIR)/views/$(notdir $(FINAL_SPEF))
 ECO2_KEEP = -o $(ECO2_RUN_DIR)/results/5_route.odb
 
-.PHONY: eco2 eco2-views eco2-checks eco2-ir eco2-paths eco2-picture
+.PHONY: eco2 eco2-views eco2-checks eco2-ir eco2-paths eco2-picture eco2-port-budgets
+
+eco2-port-budgets:
+	$(MAKE) --no-print-directory port-budgets $(ECO2_CHECK_SETTINGS) $(ECO2_KEEP)
 
 # Picture of ECO 2's layout with the spares it uses highlighted
 eco2-picture: eco2
