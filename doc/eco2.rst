@@ -103,8 +103,8 @@ on its supply, measured from an anchor cell.
        ``return_hold`` and ``return_hold_seen`` with their next state, the
        four state bits' next state while waiting
      - 28
-     - Groups 6 and 32 to 37 beside ``u_csr``, with two BUFx4 toward the
-       clamps and the region
+     - Groups 6 and 32 to 37 beside ``u_csr``, with three BUFx4 toward the
+       clamps, the clamp register and the region
    * - Clamp register's next state while waiting
      - 3
      - Group 15, 6 um from ``u_csr.clamp_open`` (which sits by the clamps)
