@@ -423,3 +423,62 @@ and clock hookup and the layout step are in the document ECO 2: region return ho
 run and its four attempts in runs/g05_eco2.rst. An independent review of the plan found the faults
 in rows V-1 to V-6 of the review table before the layout was built, and the layout's first
 attempts found the rest.
+
+Sign-off runs
+-------------
+
+- e2s1, the whole sign-off of g05_eco2 in the working tree at commit 55051f3 with ``--record``:
+  ``SIGNOFF PASS shimmy_ilv_1200_eco2: 29 passed``. Its figures are ECO 2's rows in
+  runs/signoff.csv.
+- ``make eco2-checks``, ``eco2-xor``, ``eco2-ir`` (both SRAM powers) and ``eco2-paths`` on the
+  same layout at 263bd82, and thirteen DRC draws covering every window with ECO wiring, all passed
+  (runs/g05_eco2.rst, runs/drc_draws.rst).
+- e2s2, ``--release`` on the same layout in the working tree at commit e64787d, with nothing
+  pending: ``SIGNOFF PASS shimmy_ilv_1200_eco2: 30 passed``, the record among them (23 of 23
+  figures within their bounds of e2s1's).
+- A clean clone of 750a168 rebuilt r22, r22_eco1, g05 and g05_eco2 with final DEFs byte for byte
+  the working tree's. The clean-clone ``make signoff`` of all four configurations has not been
+  run.
+
+Figures
+-------
+
+The figures come from e2s1 and the runs above. Everything not listed is release 1.2's (Figures
+of Release 1.2), since ECO 2 moved no cell and changed no timing path of 1.2 beyond the nets it
+rerouted.
+
+.. list-table:: Release 1.3 on g05_eco2 (e2s1 at commit 55051f3)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured
+   * - Setup slack SS / TT / FF, func and half
+     - +27.9 / +124.6 / +168.3 ps
+   * - Setup slack SS / TT / FF, shift
+     - +594.9 / +675.1 / +720.3 ps
+   * - Hold slack SS / TT / FF
+     - +12.6 / +10.3 / +8.7 ps in func and half, +12.6 / +10.3 / +7.5 ps in shift
+   * - Hold-off path (``return_hold`` into ``ready_q``)
+     - +186.8 ps setup at SS, +25.7 ps hold at FF
+   * - Metal-only change
+     - M2 to M5 and V1 to V4 changed, 0 cells added, removed, moved or resized, 111 nets rerouted,
+       58 spares used and 382 left
+   * - Scan
+     - 16 chains of 42 to 703 flip-flops (9,226, the three used spare flip-flops among them), all
+       shift clean
+   * - Static drop VDD / VDD_SW / VSS
+     - 1.51 / 0.70 / 1.47% in sign-off, 1.06 / 1.53 / 1.14% at 1.64 mW per SRAM and 2.12 / 0.86 /
+       2.37% at the SRAMs' Liberty power (``make eco2-ir``)
+   * - Power at the workload
+     - 49.1 mW, 21.6 mW of it in the SRAMs
+   * - Clamp window check
+     - passes on 1.3's RTL and final netlist, fails on 1.2's at cycle 2575
+
+What stayed open
+----------------
+
+* The clean-clone ``make signoff`` of all four configurations, and its time.
+* The views' hold of ``mem_rsp_data`` without drivers (row G-8), which a metal-only change cannot
+  touch; the integration notes give what the parent must provide.
+* Everything else open for 1.2 but the channel rule, which 1.3 now enforces.

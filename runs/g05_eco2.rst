@@ -195,7 +195,11 @@ build/signoff/eco2_full``, 105 minutes beside other runs):
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS shimmy_ilv_1200_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its frozen figures are cells added, removed, resized and moved 0, and nets rerouted 111. Its
+e2s2, ``--release`` on the same layout in the working tree at commit e64787d (after e2s1's rows
+were committed), with nothing pending, gave ``SIGNOFF PASS shimmy_ilv_1200_eco2: 30 passed``, the
+record among them (23 of 23 figures within their bounds), in 90 minutes beside other runs.
+
+e2s1's frozen figures are cells added, removed, resized and moved 0, and nets rerouted 111. Its
 figures became ECO 2's rows in runs/signoff.csv (the record check writes them with
 ``--record`` and compares them in any later run).
 
@@ -332,6 +336,12 @@ minutes in all) rebuilt r22, r22_eco1, g05 and g05_eco2. Their final DEFs are by
 working tree's, whose r22, r22_eco1 and g05 equal releases 1.0, 1.1 and 1.2 (s16). Their GDS files
 differ only in the time stamps of the library and structure records (one BGNLIB and 228 to 300
 BGNSTR records each), with every other record equal.
+
+``make check-cases`` with the block's settings at f6e27db: all 26 bad inputs fail as they must,
+the floorplan's free-spare case with its new recipe among them (it fails on r22 too, which has
+no spares, because the renamed flop's data input is left open). The grade's bad inputs of CI
+(floorplan, pin order, equivalence) failed as they must in the CI rehearsal below; the ECO 1 and
+grade sets of ``make check-cases`` were not rerun.
 
 A CI rehearsal (``.ci/run`` in a clean clone of 750a168) failed its ECO 2 bench:
 git had skipped ECO 1's testbench patch in the clone's build folder (review row V-7), so ECO 2's
