@@ -37,7 +37,7 @@ final DEFs byte for byte those of the working tree (runs/g05_eco2.rst).
 | Setup slack SS / TT / FF, 30 ps uncertainty | at least 0 | func and half +31.0 / +153.0 / +217.2 ps, shift +679.3 / +756.7 / +800.3 ps (s13, 32b146a) | func and half +27.9 / +124.6 / +168.3 ps, shift +594.9 / +675.1 / +720.3 ps (e2s1, 55051f3) |
 | Hold slack SS / TT / FF, 10 ps uncertainty | at least 0 | +30.4 / +17.0 / +8.0 ps in every mode (s13, 32b146a) | +12.6 / +10.3 / +8.7 ps in func and half, +12.6 / +10.3 / +7.5 ps in shift (e2s1, 55051f3) |
 | Register port and scan clocks | `reg_clk` at 100 MHz, asynchronous to the core, and scan shift at 100 MHz | crossings listed and bounded, shift timed as above (s13, 32b146a) | as in 1.2, with the core-side bounds at 833 ps (e2s1, 55051f3) |
-| Port budgets | west edge 360 ps, east edge 450 ps, register port 4 ns | met in s13 (32b146a), tightest group `mem_rsp_data` hold +21.7 ps at SS (`make port-budgets` on the views of r22_eco1) | met in sign-off with the specification's BUFx2 drivers (e2s1, 55051f3); on the views without drivers `mem_rsp_data` hold misses by 10.5 ps at SS (`make eco2-port-budgets` at a43be36), as in 1.2 (row G-8; the integration notes give what the parent must provide) |
+| Port budgets | west edge 360 ps, east edge 450 ps, register port 4 ns | met in s13 (32b146a), tightest group `mem_rsp_data` hold +21.7 ps at SS (`make port-budgets` on the views of r22_eco1) | met in sign-off with the specification's BUFx2 drivers (e2s1, 55051f3); on the views without drivers `mem_rsp_data` hold misses by 10.5 ps at SS (`make eco2-port-budgets` at 0cf50e9), as in 1.2 (row G-8; the integration notes give what the parent must provide) |
 | Throughput, latency without contention | at least 3.6 loads per cycle on the strided workload at 100-cycle channel latency, at most 7 cycles each way | 3.85 loads per cycle, request 5 and return 4 cycles (s13, 32b146a) | 3.85 loads per cycle, request 5 and return 4 cycles of the 833 ps clock (e2s1, 55051f3) |
 | Region returns around a clamp change | (release 1.3) none taken in the cycle before or after a change of the clamp register | rests on the channel controllers | held off by the slice; the clamp window check fails on 1.2's RTL and netlist (first at cycle 2575) and passes on 1.3's (runs/g05_eco2.rst) |
 | REVISION (0x07) | (release 1.3) reads 1, 0 before | reads 0 | reads 0x0000_0001 (bench, e2s1) |
