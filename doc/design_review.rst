@@ -10,7 +10,7 @@ T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
 of release 1.0. G-1 to G-9 are the faults that the 1.2 GHz grade's new layout met, in its
-scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts. Each row gives the failing case, the fix now in the design
+scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts, and V-7 from a CI rehearsal. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
 
