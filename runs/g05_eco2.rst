@@ -339,9 +339,10 @@ BGNSTR records each), with every other record equal.
 
 ``make check-cases`` with the block's settings at f6e27db: all 26 bad inputs fail as they must,
 the floorplan's free-spare case with its new recipe among them (it fails on r22 too, which has
-no spares, because the renamed flop's data input is left open). The grade's bad inputs of CI
-(floorplan, pin order, equivalence) failed as they must in the CI rehearsal below; the ECO 1 and
-grade sets of ``make check-cases`` were not rerun.
+no spares, because the renamed flop's data input is left open). With ECO 1's settings at
+f29248f, all 26 fail as they must too. With the grade's settings at d9f990d, all 26 fail as they must
+(a first grade run beside ECO 1's stopped on the ECO 1 bench case, whose folder build/eco/cases
+both runs share, and was run again alone).
 
 A CI rehearsal (``.ci/run`` in a clean clone of 750a168) failed its ECO 2 bench:
 git had skipped ECO 1's testbench patch in the clone's build folder (review row V-7), so ECO 2's
