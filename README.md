@@ -103,8 +103,9 @@ minutes for e2s1 beside other runs), and `make signoff` ran three side by side i
 s16; with ECO 2's lane it has not been timed yet.
 
 The grade's bench reads ECO 1's patched sources with the clock at 833 ps in its own design
-description, and ECO 2's adds eco/eco2's patches, so CI runs them beside ECO 1's. A CI rehearsal
-(`.ci/run` in a clean clone of b51a39e at four threads) passed its 8 steps in 17.3 minutes.
+description, and ECO 2's adds eco/eco2's patches, so CI runs them beside ECO 1's. CI rehearsals
+(`.ci/run` in clean clones at four threads) passed all 8 steps in 17.3 minutes at b51a39e and in
+15.1 minutes at f29248f.
 
 The project needs the machine's `signoff` command, the open flow scripts with their ASAP7 platform,
 synthesis, the router, the simulator, the equivalence checker, the open timer, netlist reader and
