@@ -161,14 +161,17 @@ that ``clk`` gained, and the new sinks and the grade's own placement for the oth
 gave g05 its sharper register clock edges (23.1 ps at TT against 1.1's 30.9 ps, in the
 integration notes), which no setting asked for.
 
-The next full layout should give the tree builder its leaf aim, 37.5 ps as in r22, with the
-tree's other arguments in tools/ beside the skew limit, so that the leaves no longer follow the
-libraries and the period. On g05's placement that tree has 404 buffers on ``clk`` (412 in all),
-2 ps more insertion at the tree's estimate and 34.3 ps of largest register slew. That run must
-still compare its hold buffers and worst paths with g05's, because the register clock slew moves
-the flip-flops' setup and hold times.
+A full layout at r22's aim of 37.5 ps was built later as g10 (runs/g10_leaf_aim.rst). On
+g05's placement that tree has 404 buffers on ``clk`` (412 in all), 2 ps more insertion at the
+tree's estimate and 34.3 ps of largest register slew, and g10's own tree had 412 buffers. But g10
+lost 11 ps of the worst setup slack, took 91 hold buffers more and gave no clock power back in
+the flow's report, so that aim is not proposed for the grade. Giving g05's own 33.1 ps (g11)
+did not reproduce g05's tree either. The next full layout should give the tree builder its aim,
+with the tree's other arguments in tools/ beside the skew limit, so that the leaves no longer
+follow the libraries and the period, and compare its worst paths and hold buffers with g05, g10
+and g11.
 
-The trials stopped after the tree, so their slack, hold buffers and clock power were not
-measured. We did not find which library figure the aim is drawn from, only the two conditions
+The trials in the table above stopped after the tree, so their slack, hold buffers and clock
+power were not measured; g10 and g11 measured them on whole layouts. We did not find which library figure the aim is drawn from, only the two conditions
 above. The count also moves between placements: g01, at 833 ps without SLVT, had 454 buffers
 on ``clk`` at the 37.5 ps aim.

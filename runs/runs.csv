@@ -28,3 +28,5 @@ g07_late_ready,route,3,-20.2,-4692.1,4.2,94,0,10769,56776
 g08_slvt_tree,route,3,16.0,0.0,7.9,99,0,10693,56246
 g09_lvt_tree,route,3,16.3,0.0,7.4,101,0,10725,56474
 g05_eco2,route,3,19.9,0.0,7.8,,0,10788,57053
+g10_leaf_aim_37p5,route,3,16.5,0.0,8.3,111,0,10788,56936
+g11_leaf_aim_33p1,route,3,20.0,0.0,8.2,150,0,10822,57576
