@@ -437,8 +437,13 @@ Sign-off runs
   pending: ``SIGNOFF PASS shimmy_ilv_1200_eco2: 30 passed``, the record among them (23 of 23
   figures within their bounds of e2s1's).
 - A clean clone of 750a168 rebuilt r22, r22_eco1, g05 and g05_eco2 with final DEFs byte for byte
-  the working tree's. The clean-clone ``make signoff`` of all four configurations has not been
-  run.
+  the working tree's.
+- s18, one ``make signoff`` in a clean clone of commit 1071643 (``SIGNOFF_THREADS=6
+  LANE_THREADS=4``): SIGNOFF PASS on shimmy_ilv (29), shimmy_ilv_eco1 (30), shimmy_ilv_1200 (30)
+  and shimmy_ilv_1200_eco2 (30), with every own check and both drop analyses on each, in 159
+  minutes (``make signoff: 0 steps failed``). Its four final DEFs are byte for byte those of
+  releases 1.0 to 1.3, and its figures equal those of s12, s13, s16 and e2s1
+  (runs/s18_signoff_1300.rst).
 
 Figures
 -------
@@ -478,7 +483,6 @@ rerouted.
 What stayed open
 ----------------
 
-* The clean-clone ``make signoff`` of all four configurations, and its time.
 * The views' hold of ``mem_rsp_data`` without drivers (row G-8), which a metal-only change cannot
   touch; the integration notes give what the parent must provide.
 * Everything else open for 1.2 but the channel rule, which 1.3 now enforces.

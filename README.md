@@ -26,10 +26,10 @@ layout r22 with ECO 1, the DROP_TAG register, placed and routed on r22's databas
 r22_eco1); its figures come from run s13 at commit 32b146a, and s15 and s16 printed them again.
 Release 1.3 is the 1.2 GHz grade's layout g05 with ECO 2 (layout g05_eco2); its figures come from
 run e2s1, a whole sign-off of g05_eco2 in the working tree at commit 55051f3, and its own checks
-and drop from the runs named in runs/g05_eco2.rst. Releases 1.0 (r22, commit 21eb3e9) and 1.2 (g05,
-run s16 at commit e59d8ea) stay buildable from the same checkout, and their figures are in
-doc/releases.rst. A clean clone of commit 750a168 rebuilt r22, r22_eco1, g05 and g05_eco2 with
-final DEFs byte for byte those of the working tree (runs/g05_eco2.rst).
+and drop from the runs named in runs/g05_eco2.rst. Run s18, one `make signoff` in a clean clone of
+commit 1071643, signed off all four configurations again with the same figures
+(runs/s18_signoff_1300.rst). Releases 1.0 (r22, commit 21eb3e9) and 1.2 (g05, run s16 at commit
+e59d8ea) stay buildable from the same checkout, and their figures are in doc/releases.rst.
 
 | Target | Specification | 1.1 at 1.1 GHz (r22_eco1) | 1.3 at 1.2 GHz (g05_eco2) |
 |---|---|---|---|
@@ -56,20 +56,19 @@ their power on the kit's stand-in Liberty figures, so those figures are estimate
 
 ## Status
 
-Release 1.3 (`shimmy_ilv_1200_eco2`, g05_eco2) passed sign-off in the working tree: SIGNOFF PASS,
-29 checks, in e2s1 at commit 55051f3, with every own check (`make eco2-checks`, the clamp window
-check among them), the XOR, the DRC draws and both drop analyses passing (runs/g05_eco2.rst).
-The release run e2s2 (`--release` in the working tree at commit e64787d, nothing pending) gave
-SIGNOFF PASS with 30 checks, the record included. The clean-clone `make signoff` that rebuilds and signs off all four configurations in
-one run has not been run yet, so 1.3 is not yet released from a clean clone. A clean clone did
-rebuild all four layouts, and their final DEFs are byte for byte the working tree's.
+All four configurations are signed off from one clean clone. Run s18, `make signoff` in a clean
+clone of commit 1071643, gave SIGNOFF PASS on `shimmy_ilv` (29 checks), `shimmy_ilv_eco1`,
+`shimmy_ilv_1200` and `shimmy_ilv_1200_eco2` (30 each), with every own check (the clamp window
+check and its expected failures on 1.2 among them), ECO 2's XOR and both drop analyses passing on
+each, in 159 minutes with four lanes of four threads (runs/s18_signoff_1300.rst). Its four final
+DEFs are byte for byte those of releases 1.0 to 1.3.
 
-Releases 1.0, 1.1 and 1.2 last passed sign-off together in run s16, a clean-clone `make signoff`
-of commit e59d8ea (runs/s16_signoff_1200.rst). Nothing since changed their layouts, constraints or
-sign-off configurations, and the clean clone above rebuilt their DEFs unchanged.
+Release 1.3 (`shimmy_ilv_1200_eco2`, g05_eco2) had first passed in the working tree (e2s1, 29
+checks, at 55051f3), with thirteen DRC draws covering every window of ECO 2's wiring
+(runs/g05_eco2.rst, runs/drc_draws.rst). The release run e2s2 (`--release` in the working tree at
+commit e64787d, nothing pending) gave SIGNOFF PASS with 30 checks, the record included.
 
 Open (doc/releases.rst and the known limits in doc/integration.rst give the details):
-- The clean-clone `make signoff` of all four configurations, and with it the run time of four lanes.
 - The hand-off views of 1.2 and 1.3, timed without drivers at the ports, miss the hold of `mem_rsp_data` by 10.6 and 10.5 ps at SS (review row G-8); sign-off with the specification's drivers meets it, and the integration notes give what the parent must provide.
 - The register files are the kit's stand-ins, and the hand-off GDS holds only their abstract.
 - The layouts of 1.0 and 1.1 have no spare cells, so no metal-only ECO is possible on them.
@@ -98,9 +97,9 @@ every tool is on the path, and then runs the test command `make ci`.
 | `make port-budgets`, `worst-paths`, `eco-picture` | each port group's slack on the views, the worst paths for the run records, and the layout picture |
 
 `make help` lists the main targets, and tools/tools.mk and scripts/checks.mk hold the rest. A
-whole sign-off run takes 50 to 60 minutes alone, most of it the timing exception audit (105
-minutes for e2s1 beside other runs), and `make signoff` ran three side by side in 183 minutes in
-s16; with ECO 2's lane it has not been timed yet.
+whole sign-off run takes 50 to 60 minutes alone, most of it the timing exception audit (91 to 103
+minutes each in s18, four side by side), and `make signoff` with all four lanes took 159
+minutes in s18 (three lanes took 183 minutes in s16).
 
 The grade's bench reads ECO 1's patched sources with the clock at 833 ps in its own design
 description, and ECO 2's adds eco/eco2's patches, so CI runs them beside ECO 1's. CI rehearsals
