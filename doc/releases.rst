@@ -444,6 +444,9 @@ Sign-off runs
   minutes (``make signoff: 0 steps failed``). Its four final DEFs are byte for byte those of
   releases 1.0 to 1.3, and its figures equal those of s12, s13, s16 and e2s1
   (runs/s18_signoff_1300.rst).
+- s18r, ``--release`` on shimmy_ilv_1200_eco2 in the s18 clone on s18's layout, nothing pending:
+  ``SIGNOFF PASS shimmy_ilv_1200_eco2: 30 passed``, the record among them (23 of 23), in 59
+  minutes.
 
 Figures
 -------

@@ -103,3 +103,24 @@ The four final DEFs of s18 are byte for byte those of the working build (r22, r2
 g05_eco2), which are those of releases 1.0 to 1.3. The four final GDS files hold the same records
 in the same order, and differ only in the time stamps of their library and structure headers
 (compared record by record in a scratch script).
+
+s18r: release run of ECO 2 on s18's layout
+------------------------------------------
+
+``signoff run signoff/shimmy_ilv_1200_eco2.toml -j 8 --release`` in the s18 clone (commit
+1071643) on s18's layout, with its own output folder, from 07:51:53 to 08:51:18, with nothing
+pending (the locked wildcard row printed that it covers nothing by itself):
+
+.. code-block:: text
+
+   PASS  frozen       17 of 17 items passed, 249 s
+   PASS  exceptions   3 of 3 items passed, 3549 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS shimmy_ilv_1200_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures line equals e2s1's (setup 27.892 ps, hold 7.53 ps, 49.133 mW, 111 nets rerouted).
+The hand-off views of 1.3 are those that s18's ECO 2 lane wrote in build/eco2/views: GDS, LEF,
+slow and fast Liberty, netlist and supply netlist with UPF, SPEF, the SDC of each mode, pin order,
+the spare list with its used column, the scan chain list and the changed masks, each listed in
+the manifest with the script that wrote it.

@@ -61,7 +61,9 @@ clone of commit 1071643, gave SIGNOFF PASS on `shimmy_ilv` (29 checks), `shimmy_
 `shimmy_ilv_1200` and `shimmy_ilv_1200_eco2` (30 each), with every own check (the clamp window
 check and its expected failures on 1.2 among them), ECO 2's XOR and both drop analyses passing on
 each, in 159 minutes with four lanes of four threads (runs/s18_signoff_1300.rst). Its four final
-DEFs are byte for byte those of releases 1.0 to 1.3.
+DEFs are byte for byte those of releases 1.0 to 1.3. The release run s18r (`--release` on
+`shimmy_ilv_1200_eco2` in the same clone and layout, nothing pending) gave SIGNOFF PASS with 30
+checks, the record included.
 
 Release 1.3 (`shimmy_ilv_1200_eco2`, g05_eco2) had first passed in the working tree (e2s1, 29
 checks, at 55051f3), with thirteen DRC draws covering every window of ECO 2's wiring
