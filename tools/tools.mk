@@ -27,6 +27,7 @@ OPENROAD ?= openroad
 DESIGN_JSON ?= design.json
 CONSTRAINTS ?= constraints
 GRADE ?=
+LAYOUT ?=
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 ifeq ($(RTL_FILES),)
 RTL_FILES := $(sort $(wildcard rtl/*.v))
@@ -35,7 +36,7 @@ CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc) $(wildcard $(CONSTRAINT
 # Synthesis libraries by threshold voltage; a grade may add SLVT
 SYNTH_VT ?= RVT LVT
 # Layout scripts that each keyed stage reads
-FLOORPLAN_FILES := flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk) flow/register_file_lef.tcl flow/voltage_area.tcl flow/floorplan.tcl \
+FLOORPLAN_FILES := flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk) $(if $(LAYOUT),flow/$(LAYOUT).mk) flow/register_file_lef.tcl flow/voltage_area.tcl flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/supply.tcl flow/grid_checks.tcl
 PLACE_FILES := flow/scan_stitch.tcl flow/spare_cells.tcl flow/region_cells.tcl flow/supply.tcl
 CTS_FILES := flow/cts_setup.tcl flow/register_file_clock.tcl flow/useful_skew.tcl flow/cts_repair.tcl flow/region_cells.tcl flow/supply.tcl
@@ -57,6 +58,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_DIR=$(LAYOUT_DIR) \
 	CONSTRAINTS_DIR=$(PROJECT_DIR)/$(CONSTRAINTS) \
 	SHIMMY_GRADE=$(GRADE) \
+	SHIMMY_LAYOUT=$(LAYOUT) \
 	WORK_HOME=$(RUN_DIR) \
 	RESULTS_DIR=$(RESULTS) \
 	LOG_DIR=$(RUN_DIR)/logs \
