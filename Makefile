@@ -231,6 +231,68 @@ eco2-xor-case:
 	$(call expect_failure,$(GDS_XOR) --layout $(ECO2_DIR)/checks/cases/xor/moved_cell.gds \
 		--report $(ECO2_DIR)/checks/cases/xor/moved_cell.txt,$(ECO2_DIR)/checks/cases/xor/moved_cell.log,bad_gds_xor_moved_cell,1 moved)
 
+# The 1.2 GHz low-power layout: release 1.3's function with the clock gating of lp/rtl.patch,
+# applied after ECO 2's patches, in a new full layout with its own settings (flow/lp_1200.mk)
+# and flow constraints. Its testbench is 1.3's, with the cases of lp/tb.patch where present.
+LP_CONFIG := signoff/shimmy_ilv_1200_lp.toml
+LP_RUN ?= p01
+LP_DIR := build/lp_1200
+LP_SRC := $(LP_DIR)/src
+LP_FINAL ?= $(LP_DIR)/final
+LP_CONSTRAINTS := constraints/lp_1200
+LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch $(wildcard lp/tb.patch)
+LP_SETTINGS = GRADE=1200 LAYOUT=lp_1200 RUN=$(LP_RUN) DESIGN_JSON=$(LP_SRC)/design.json CONSTRAINTS=$(LP_CONSTRAINTS) \
+	FINAL_DIR=$(CURDIR)/$(LP_FINAL) VIEWS_DIR=$(CURDIR)/$(LP_DIR)/views
+LP_CHECK_SETTINGS = $(LP_SETTINGS) CHECKS=$(LP_DIR)/checks SOURCE_DIR=$(LP_SRC) \
+	SYNTH_STAGES=build/flow/$(LP_RUN)/synth/stages FINAL_DEF=$(LP_FINAL)/final.def \
+	STACK_GDS=$(LP_FINAL)/final.gds FINAL_SPEF=$(LP_DIR)/views/$(notdir $(FINAL_SPEF))
+
+.PHONY: lp-source lp-bench lp-place lp-early lp lp-views lp-checks lp-ir lp-port-budgets lp-picture lp-power
+
+lp-source:
+	python3 scripts/eco_source.py --out $(LP_SRC) --clock-period-ns 0.833 \
+		--flow-sdc $(LP_CONSTRAINTS)/func.sdc $(LP_PATCHES)
+
+lp-bench: lp-source
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/lp_bench
+
+lp-place: lp-source
+	$(MAKE) --no-print-directory place $(LP_SETTINGS)
+
+lp-early: lp-place
+	$(MAKE) --no-print-directory early $(LP_SETTINGS) CONFIG=$(LP_CONFIG) OUT=$(OUT)/lp
+
+lp: lp-source
+	$(MAKE) --no-print-directory gds $(LP_SETTINGS)
+
+lp-views: lp
+	$(MAKE) --no-print-directory views $(LP_CHECK_SETTINGS)
+
+lp-checks: lp-source
+	$(MAKE) --no-print-directory checks $(LP_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory check-clamp-window check-clamp-window-netlist $(LP_CHECK_SETTINGS)
+
+lp-ir: lp
+	$(MAKE) --no-print-directory ir $(LP_SETTINGS) IR_SOURCE_DIR=$(LP_SRC) IR_PERIOD_NS=0.833 \
+		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
+
+lp-port-budgets:
+	$(MAKE) --no-print-directory port-budgets $(LP_CHECK_SETTINGS)
+
+lp-picture: lp
+	$(MAKE) --no-print-directory layout-picture $(LP_SETTINGS) IMAGE_OUT=$(CURDIR)/doc/images/layout_lp.png \
+		IMAGE_HIGHLIGHT='*clock_gate*'
+
+# Power by group, unit and register group, from the inputs of a sign-off power run in
+# POWER_SIGNOFF (a whole run, or one with --only power)
+POWER_SIGNOFF ?= $(OUT)/shimmy_ilv_1200_lp
+POWER_PERIOD_NS ?= 0.833
+lp-power:
+	@mkdir -p $(POWER_SIGNOFF).split
+	SIGNOFF_OUT=$(CURDIR)/$(POWER_SIGNOFF) REPORT_DIR=$(CURDIR)/$(POWER_SIGNOFF).split PERIOD_NS=$(POWER_PERIOD_NS) \
+		$(OPENROAD) -no_splash -no_init -threads 4 -exit scripts/power_split.tcl > $(POWER_SIGNOFF).split/split.log 2>&1
+	@grep '^power split' $(POWER_SIGNOFF).split/split.log && column -t -s '	' $(POWER_SIGNOFF).split/groups.tsv
+
 # Whole flow to GDS and the hand-off views, then sign-off and the project's own checks of the
 # block, its ECO, the 1.2 GHz grade and the grade's ECO 2. The block's layout comes first, since
 # the ECO starts from it and the grade's sign-off compares its outline and pins with it. The block

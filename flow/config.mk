@@ -83,3 +83,8 @@ export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 ifneq ($(SHIMMY_GRADE),)
 include $(FLOW_DIR)/grade_$(SHIMMY_GRADE).mk
 endif
+
+# A layout of a grade adds its own settings to the grade's
+ifneq ($(SHIMMY_LAYOUT),)
+include $(FLOW_DIR)/$(SHIMMY_LAYOUT).mk
+endif

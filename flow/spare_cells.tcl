@@ -84,7 +84,7 @@ foreach unit {u_csr u_reg_port} {
     lassign [centre_of $unit.] centre_x centre_y
     foreach {dx dy} {-3 -3 3 -3 -3 3 3 3} {
         set x [clear_of_macros [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]]
-        lappend places [list always_on $x [expr {$centre_y + $dy}]]
+        lappend places [list always_on $x [expr {$centre_y + $dy}] $unit]
     }
 }
 if {[llength $places] != 40} {
@@ -95,8 +95,12 @@ if {[llength $places] != 40} {
 set group [$block findGroup PD_SW]
 set index 0
 set cells 0
+# A layout may give the groups beside the register block more cells of the kinds that an ECO
+# there uses most
+set csr_extra [expr {[info exists ::env(SPARE_CSR_EXTRA)] ? $::env(SPARE_CSR_EXTRA) : {}}]
+
 foreach place $places {
-    lassign $place domain x y
+    lassign $place domain x y unit
     set prefix [format "u_spares.g%02d_" $index]
     if {$domain == "switched"} {
         set prefix u_banks_sw.$prefix
@@ -105,7 +109,11 @@ foreach place $places {
     set tie_net [odb::dbNet_create $block ${prefix}tie_low]
     [$tie findITerm L] connect $tie_net
     set members [list $tie]
-    foreach {name master_name} $spare_masters {
+    set group_masters $spare_masters
+    if {$unit == "u_csr"} {
+        lappend group_masters {*}$csr_extra
+    }
+    foreach {name master_name} $group_masters {
         set master [$db findMaster $master_name]
         set inst [odb::dbInst_create $block $master $prefix$name]
         foreach mterm [$master getMTerms] {
