@@ -41,6 +41,7 @@ FLOORPLAN_FILES := flow/config.mk $(if $(GRADE),flow/grade_$(GRADE).mk) $(if $(L
 PLACE_FILES := flow/scan_stitch.tcl flow/spare_cells.tcl flow/region_cells.tcl flow/supply.tcl
 CTS_FILES := flow/cts_setup.tcl flow/register_file_clock.tcl flow/useful_skew.tcl flow/cts_repair.tcl flow/region_cells.tcl flow/supply.tcl
 GRT_FILES := flow/route_setup.tcl flow/region_cells.tcl flow/supply.tcl
+FINAL_FILES := flow/final_setup.tcl flow/vt_recovery.tcl flow/supply.tcl
 
 # Layout scripts; a run may take them from a snapshot of the folder
 LAYOUT_DIR ?= $(PROJECT_DIR)/flow
@@ -148,7 +149,10 @@ route: $(RESULTS)/5_route.odb
 # Final database, DEF and netlist, written before extraction; the files sign-off reads
 FINAL_DIR ?= $(PROJECT_DIR)/build/final
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+$(KEYS)/final.key: $(RESULTS)/5_route.odb flow-keys
+	$(call write_key,$(RESULTS)/5_route.odb $(FINAL_FILES),$(shell $(LAYPNR) -version))
+
+$(RESULTS)/6_final.def: $(KEYS)/final.key
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 
