@@ -44,9 +44,9 @@ early: $(RESULTS)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) -D register_file_lef=$(RUN_DIR)/objects \
 		--early $(RESULTS)/3_place.def --out $(OUT)/early
 
-# CI: every step runs, and the last line counts them. The flow that CI runs is the 1.2 GHz grade's,
-# the layout under work.
-CI_STEPS := testbench eco-bench grade-bench eco2-bench grade-place grade-early grade-checks-ci grade-check-cases-ci
+# CI: every step runs, and the last line counts them. The flow that CI runs is the low-power
+# layout's, the layout under work.
+CI_STEPS := testbench eco-bench grade-bench eco2-bench lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -235,7 +235,7 @@ eco2-xor-case:
 # applied after ECO 2's patches, in a new full layout with its own settings (flow/lp_1200.mk)
 # and flow constraints. Its testbench is 1.3's, with the cases of lp/tb.patch where present.
 LP_CONFIG := signoff/shimmy_ilv_1200_lp.toml
-LP_RUN ?= p01
+LP_RUN ?= p02
 LP_DIR := build/lp_1200
 LP_SRC := $(LP_DIR)/src
 LP_FINAL ?= $(LP_DIR)/final
@@ -247,7 +247,7 @@ LP_CHECK_SETTINGS = $(LP_SETTINGS) CHECKS=$(LP_DIR)/checks SOURCE_DIR=$(LP_SRC) 
 	SYNTH_STAGES=build/flow/$(LP_RUN)/synth/stages FINAL_DEF=$(LP_FINAL)/final.def \
 	STACK_GDS=$(LP_FINAL)/final.gds FINAL_SPEF=$(LP_DIR)/views/$(notdir $(FINAL_SPEF))
 
-.PHONY: lp-source lp-bench lp-place lp-early lp lp-views lp-checks lp-ir lp-port-budgets lp-picture lp-power
+.PHONY: lp-source lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci lp lp-views lp-checks lp-ir lp-port-budgets lp-picture lp-power
 
 lp-source:
 	python3 scripts/eco_source.py --out $(LP_SRC) --clock-period-ns 0.833 \
@@ -261,6 +261,12 @@ lp-place: lp-source
 
 lp-early: lp-place
 	$(MAKE) --no-print-directory early $(LP_SETTINGS) CONFIG=$(LP_CONFIG) OUT=$(OUT)/lp
+
+lp-checks-ci: lp-place
+	$(MAKE) --no-print-directory checks-ci $(LP_CHECK_SETTINGS)
+
+lp-check-cases-ci: lp-place
+	$(MAKE) --no-print-directory check-cases-ci $(LP_CHECK_SETTINGS)
 
 lp: lp-source
 	$(MAKE) --no-print-directory gds $(LP_SETTINGS)
@@ -293,39 +299,45 @@ lp-power:
 		$(OPENROAD) -no_splash -no_init -threads 4 -exit scripts/power_split.tcl > $(POWER_SIGNOFF).split/split.log 2>&1
 	@grep '^power split' $(POWER_SIGNOFF).split/split.log && column -t -s '	' $(POWER_SIGNOFF).split/groups.tsv
 
-# Whole flow to GDS and the hand-off views, then sign-off and the project's own checks of the
-# block, its ECO, the 1.2 GHz grade and the grade's ECO 2. The block's layout comes first, since
-# the ECO starts from it and the grade's sign-off compares its outline and pins with it. The block
-# and ECO lanes then run beside a third that builds the grade's layout and splits into the grade's
-# lane and ECO 2's, which starts from that layout. Each lane runs at LANE_THREADS with a log of
-# its own in build/signoff_logs. Every step runs, and the target fails if any failed.
+# Whole flow to GDS and the hand-off views of every layout, then sign-off, the project's own
+# checks and the drop of the three current releases: 1.1 (ECO 1), 1.3 (ECO 2) and 1.4 (the
+# low-power layout). The layouts of 1.0 and 1.2 are rebuilt because ECO 1 and ECO 2 start from
+# them, and each final DEF is compared with its release's checksum in runs/release_defs.sha256.
+# The block's layout comes first, since ECO 1 starts from it and the grades' sign-off compares
+# their outlines and pins with it. Three lanes then run side by side: ECO 1's; the grade's layout,
+# which then hands over to ECO 2's; and the low-power layout's. Each lane runs at LANE_THREADS with
+# a log of its own in build/signoff_logs. Every step runs, and the target fails if any failed.
 LANE_THREADS ?= 4
 SIGNOFF_LOGS := build/signoff_logs
 LANE = FLOW_THREADS=$(LANE_THREADS) CHECK_THREADS=$(LANE_THREADS)
 
-BLOCK_STEPS = "$(SIGNOFF) run $(CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv" \
-	"$(MAKE) --no-print-directory checks $(LANE)" \
-	"$(MAKE) --no-print-directory ir $(LANE)" \
-	"$(MAKE) --no-print-directory ir RAM_MW=liberty $(LANE)"
+# $(1) release, $(2) final DEF
+compare_release = ( grep -q "^$$(sha256sum $(2) | cut -d' ' -f1)  $(1)$$" runs/release_defs.sha256 \
+	&& echo "PASS release layout $(1): $(2) equals the release byte for byte" \
+	|| { echo "FAIL release layout $(1): $(2) differs from the release's checksum"; false; } )
 
 ECO_STEPS = "$(MAKE) --no-print-directory eco eco-views $(LANE)" \
 	"$(SIGNOFF) run $(ECO_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_eco1" \
 	"$(MAKE) --no-print-directory eco-checks $(LANE)" \
 	"$(MAKE) --no-print-directory eco-ir $(LANE)" \
-	"$(MAKE) --no-print-directory eco-ir RAM_MW=liberty $(LANE)"
-
-GRADE_STEPS = "$(MAKE) --no-print-directory grade-views $(LANE)" \
-	"$(SIGNOFF) run $(GRADE_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200" \
-	"$(MAKE) --no-print-directory grade-checks $(LANE)" \
-	"$(MAKE) --no-print-directory grade-ir $(LANE)" \
-	"$(MAKE) --no-print-directory grade-ir RAM_MW=liberty $(LANE)"
+	"$(MAKE) --no-print-directory eco-ir RAM_MW=liberty $(LANE)" \
+	"$(call compare_release,1.1,build/eco/final/final.def)"
 
 ECO2_STEPS = "$(MAKE) --no-print-directory eco2 eco2-views $(LANE)" \
 	"$(SIGNOFF) run $(ECO2_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_eco2" \
 	"$(MAKE) --no-print-directory eco2-checks $(LANE)" \
 	"$(MAKE) --no-print-directory eco2-xor eco2-xor-case $(LANE)" \
 	"$(MAKE) --no-print-directory eco2-ir $(LANE)" \
-	"$(MAKE) --no-print-directory eco2-ir RAM_MW=liberty $(LANE)"
+	"$(MAKE) --no-print-directory eco2-ir RAM_MW=liberty $(LANE)" \
+	"$(call compare_release,1.3,$(ECO2_DIR)/final/final.def)"
+
+LP_STEPS = "$(MAKE) --no-print-directory lp lp-views $(LANE)" \
+	"$(SIGNOFF) run $(LP_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_lp" \
+	"$(MAKE) --no-print-directory lp-checks $(LANE)" \
+	"$(MAKE) --no-print-directory lp-port-budgets $(LANE)" \
+	"$(MAKE) --no-print-directory lp-ir $(LANE)" \
+	"$(MAKE) --no-print-directory lp-ir RAM_MW=liberty $(LANE)" \
+	"$(MAKE) --no-print-directory lp-power $(LANE)"
 
 # $(1) lane, $(2) its steps
 define signoff_lane
@@ -340,16 +352,17 @@ signoff:
 	echo "=== $(MAKE) --no-print-directory gds views"; \
 	$(MAKE) --no-print-directory gds views FLOW_THREADS=$(SIGNOFF_THREADS) CHECK_THREADS=$(SIGNOFF_THREADS) \
 		|| { failed=1; echo "FAILED: the block's layout and views"; }; \
-	$(call signoff_lane,block,$(BLOCK_STEPS)) & \
+	$(call compare_release,1.0,build/final/final.def) || failed=$$((failed + 1)); \
 	$(call signoff_lane,eco,$(ECO_STEPS)) & \
-	( if $(MAKE) --no-print-directory grade $(LANE) > $(SIGNOFF_LOGS)/grade_layout.log 2>&1; then \
-		$(call signoff_lane,grade,$(GRADE_STEPS)) & \
-		$(call signoff_lane,eco2,$(ECO2_STEPS)) & \
-		wait; \
-	  else echo 1 > $(SIGNOFF_LOGS)/grade.failed; echo 1 > $(SIGNOFF_LOGS)/eco2.failed; \
-		echo "FAILED: the grade's layout (see $(SIGNOFF_LOGS)/grade_layout.log)" >> $(SIGNOFF_LOGS)/grade.log; fi ) & \
+	( if $(MAKE) --no-print-directory grade $(LANE) > $(SIGNOFF_LOGS)/grade_layout.log 2>&1 \
+		&& $(call compare_release,1.2,$(GRADE_FINAL)/final.def) >> $(SIGNOFF_LOGS)/grade_layout.log; then \
+		$(call signoff_lane,eco2,$(ECO2_STEPS)); \
+	  else echo 1 > $(SIGNOFF_LOGS)/eco2.failed; \
+		echo "FAILED: the grade's layout (see $(SIGNOFF_LOGS)/grade_layout.log)" >> $(SIGNOFF_LOGS)/eco2.log; fi ) & \
+	$(call signoff_lane,lp,$(LP_STEPS)) & \
 	wait; \
-	for lane in block eco grade eco2; do \
+	grep -E '^(PASS|FAIL) release' $(SIGNOFF_LOGS)/grade_layout.log; \
+	for lane in eco eco2 lp; do \
 		echo "=== $$lane ($(SIGNOFF_LOGS)/$$lane.log)"; \
 		grep -E '^(===|FAILED|SIGNOFF|PASS|FAIL)' $(SIGNOFF_LOGS)/$$lane.log; \
 		lane_failed=$$(cat $(SIGNOFF_LOGS)/$$lane.failed 2>/dev/null || echo 1); \
@@ -358,7 +371,6 @@ signoff:
 	echo "make signoff: $$failed steps failed, $$(( ($$(date +%s) - start) / 60 )) minutes"; test $$failed -eq 0
 
 release:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_eco1
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200_eco2
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200_lp

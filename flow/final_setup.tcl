@@ -11,3 +11,8 @@ foreach net_name {VDD VDD_SW VSS} {
     check_power_grid -net $net_name -error_file $::env(REPORTS_DIR)/grid_$net_name.rpt
 }
 
+
+# A layout that asks for it swaps cells with setup slack back to slower threshold voltages
+if {[info exists ::env(VT_RECOVERY_MARGIN)] && $::env(VT_RECOVERY_MARGIN) ne ""} {
+    source [file join [file dirname [info script]] vt_recovery.tcl]
+}
