@@ -321,7 +321,7 @@ ECO_STEPS = "$(MAKE) --no-print-directory eco eco-views $(LANE)" \
 	"$(MAKE) --no-print-directory eco-checks $(LANE)" \
 	"$(MAKE) --no-print-directory eco-ir $(LANE)" \
 	"$(MAKE) --no-print-directory eco-ir RAM_MW=liberty $(LANE)" \
-	"$(call compare_release,1.1,build/eco/final/final.def)"
+	"$(MAKE) --no-print-directory release-compare RELEASE=1.1 RELEASE_DEF=build/eco/final/final.def"
 
 ECO2_STEPS = "$(MAKE) --no-print-directory eco2 eco2-views $(LANE)" \
 	"$(SIGNOFF) run $(ECO2_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_eco2" \
@@ -329,7 +329,7 @@ ECO2_STEPS = "$(MAKE) --no-print-directory eco2 eco2-views $(LANE)" \
 	"$(MAKE) --no-print-directory eco2-xor eco2-xor-case $(LANE)" \
 	"$(MAKE) --no-print-directory eco2-ir $(LANE)" \
 	"$(MAKE) --no-print-directory eco2-ir RAM_MW=liberty $(LANE)" \
-	"$(call compare_release,1.3,$(ECO2_DIR)/final/final.def)"
+	"$(MAKE) --no-print-directory release-compare RELEASE=1.3 RELEASE_DEF=$(ECO2_DIR)/final/final.def"
 
 LP_STEPS = "$(MAKE) --no-print-directory lp lp-views $(LANE)" \
 	"$(SIGNOFF) run $(LP_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_lp" \
@@ -338,6 +338,10 @@ LP_STEPS = "$(MAKE) --no-print-directory lp lp-views $(LANE)" \
 	"$(MAKE) --no-print-directory lp-ir $(LANE)" \
 	"$(MAKE) --no-print-directory lp-ir RAM_MW=liberty $(LANE)" \
 	"$(MAKE) --no-print-directory lp-power $(LANE)"
+
+.PHONY: release-compare
+release-compare:
+	@$(call compare_release,$(RELEASE),$(RELEASE_DEF))
 
 # $(1) lane, $(2) its steps
 define signoff_lane
