@@ -216,6 +216,9 @@ Every valid/ready pair follows the same rules, in both directions.
   sender's may be withdrawn only by a reset of that sender together with the
   slice.
 * Ready may rise and fall at any time without a transfer.
+* The data that goes with a valid (``load_data``, ``mem_req_row``,
+  ``mem_req_tag``) is undefined while that valid is low, even where the
+  clamps are open.
 
 No transfer completes on any port while the reset of its domain is asserted.
 The slice forces its valids and readies low as soon as ``rst_n`` falls,
@@ -477,6 +480,13 @@ off, since every load has been delivered by *D*. A return taken at edge
 *D* + 1 or earlier is handled as at any other time. BIST does not change the
 clamps and holds nothing off.
 
+A core reset ends a switch at any point, the hold-off included. The slice is
+then as after any other core reset (see Resets), in four-bank mode with the
+clamps closed, and nothing of the hold-off remains, so the next switch to
+eight banks takes returns on channels 4 to 7 from edge *O* + 2 as above. The
+CTRL write that started the switch is sent again after the reset and executes
+once, in four-bank mode, so a write of 0 is then acknowledged at once.
+
 Where requests meet
 ===================
 
@@ -607,3 +617,35 @@ and the core is idle, and is acknowledged within the bound for its kind.
 After ``rst_n`` rises, the core takes no register access until it has seen the
 port's request low, so an access started then waits at most a few ``reg_clk``
 cycles more.
+
+Test mode outside scan shift
+----------------------------
+
+With ``test_mode`` high and ``scan_en`` low, every port and register behaves
+as in functional use, with one exception. Both reset synchronizers pass their
+reset port straight through, so the logic behind a port leaves reset at the
+first edge of its clock after the reset port rises, two edges sooner than with
+``test_mode`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Event
+     - With ``test_mode`` high
+   * - ``rst_n`` rises
+     - ``req_ready`` and ``mem_rsp_ready`` of channels 0 to 3 are high no
+       later than the second rising ``clk`` edge, two edges sooner than with
+       ``test_mode`` low.
+   * - ``reg_rst_n`` rises
+     - An access started in the first ``reg_clk`` cycle is acknowledged two
+       ``reg_clk`` cycles sooner than with ``test_mode`` low.
+   * - ``rst_n`` or ``reg_rst_n`` falls
+     - As with ``test_mode`` low. The valids and readies of the domain's
+       ports, or ``reg_ack``, are low at once.
+
+``test_mode`` opens neither the clamps nor any clock gate. They follow
+``scan_en`` and the clamp register, so channels 4 to 7 stay clamped in
+four-bank mode. A reset release is not synchronized in this state and no
+constraint mode times it, so each reset port must rise well clear of the
+rising edges of its clock. ``scan_out`` has no meaning here.

@@ -328,8 +328,10 @@ Resets
 Each reset port passes an ``ilv_reset_sync`` in its own domain, two of the
 kit's asynchronous-reset flip-flops outside the scan chains. Its output
 asserts as soon as the port does and releases two edges after the port rises.
-Every other register resets synchronously, because the kit's scan flip-flops
-have no reset pin. The synchronizer output also gates every port's valid and
+Every other control register (valids, pointers, counters, arbiter
+priorities, state) resets synchronously, because the kit's scan flip-flops
+have no reset pin. Data and tag registers behind a valid bit are not reset,
+and their content is undefined until they are first written. The synchronizer output also gates every port's valid and
 ready directly, so no handshake completes while a reset is asserted, even
 before the clock has delivered an edge (DR-5). In test mode the synchronizer
 output follows the reset port. The assertion path from each reset port
@@ -541,15 +543,16 @@ end of a clean run. A clamped or unclocked region therefore reads as not
 passed, never as passed (DR-1), and the region's SRAMs are tested only in
 eight-bank mode. The bank queues use 41 of the 64 bits, and BIST tests all 64.
 
-With ``test_mode`` high and ``scan_en`` low (scan capture) the slice is not in
-functional use, and its ports have no specified behaviour. ``test_mode``
-reaches only the two reset synchronizers, whose outputs then follow their
-reset ports, so a reset releases at the port's edge rather than two clock
-edges later. The clamps and clock gates follow ``scan_en`` and behave as in
-functional use. No constraint mode times this state (func and half hold
-``test_mode`` at 0, shift runs at 10 ns), so at-speed capture is not signed
-off. The chip holds ``test_mode`` at 0 in functional use, and the testbench
-runs with it at 0.
+With ``test_mode`` high and ``scan_en`` low (scan capture) the slice works as
+in functional use, and the interface's section on test mode outside scan shift
+gives what is seen at the ports. ``test_mode`` reaches only the two reset
+synchronizers, whose outputs then follow their reset ports, so a reset
+releases at the port's edge rather than two clock edges later. The clamps and
+clock gates follow ``scan_en`` and behave as in functional use. No constraint
+mode times this state (func and half hold ``test_mode`` at 0, shift runs at
+10 ns), so at-speed capture is not signed off. The chip holds ``test_mode`` at
+0 in functional use. The testbench runs with it at 0, except in its test mode
+case, which runs traffic, switches, BIST and both resets with it high.
 
 Memories
 ========
