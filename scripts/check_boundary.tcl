@@ -17,6 +17,7 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5
     read_lef $platform/lef/$lef
 }
 read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] clamp_pins_db.tcl]
 
 set block [ord::get_db_block]
 set region [$block findRegion PD_SW]
@@ -90,7 +91,7 @@ foreach net [$block getNets] {
         if {![$iterm isInputSignal] || [dict exists $region_cells $load]} {
             continue
         }
-        if {![string match u_clamp.* $load] || [[$iterm getMTerm] getName] != "A"} {
+        if {![string match u_clamp.* $load] || [[$iterm getMTerm] getName] != [clamp_data_pin [$iterm getInst]]} {
             lappend outside "$load/[[$iterm getMTerm] getName]"
         }
     }
@@ -99,7 +100,7 @@ foreach net [$block getNets] {
     }
     set clamped 0
     foreach iterm [$net getITerms] {
-        if {[string match u_clamp.* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] == "A"} {
+        if {[string match u_clamp.* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] == [clamp_data_pin [$iterm getInst]]} {
             set clamped 1
         }
     }

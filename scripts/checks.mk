@@ -121,7 +121,7 @@ check-clamp-power: $(POWER_CELLS) $(POWER_NETLIST)
 # Power intent of the final netlist, with the region's cells and the clamps listed from the layout
 NETLIST_UPF := $(VIEWS_DIR)/shimmy_ilv.upf
 
-$(NETLIST_UPF): $(FINAL_DEF) scripts/netlist_upf.tcl upf/shimmy_ilv.upf
+$(NETLIST_UPF): $(FINAL_DEF) scripts/netlist_upf.tcl scripts/clamp_pins_db.tcl upf/shimmy_ilv.upf
 	@mkdir -p $(dir $@) $(CHECKS)/upf
 	CHECK_DEF=$(FINAL_DEF) UPF_OUT=$@ RTL_UPF=upf/shimmy_ilv.upf $(OPENROAD_CHECK) scripts/netlist_upf.tcl \
 		> $(CHECKS)/upf/write.log 2>&1 || { grep '^FAIL' $(CHECKS)/upf/write.log \

@@ -23,6 +23,11 @@ proc reference {name} {
     return "dut.$name"
 }
 
+source [file join [file dirname [info script]] clamp_pins.tcl]
+if {[catch {clamp_pin_nets $text} clamp_pins]} {
+    fail $clamp_pins
+}
+
 # Register flops keep their RTL name, with a suffix from synthesis after a '$'
 set registers {u_csr.clamp_open u_csr.eight_banks u_csr.state\[0\] u_csr.state\[1\] u_csr.state\[2\] u_csr.state\[3\]}
 foreach register $registers {
@@ -35,9 +40,7 @@ foreach statement [split $text ";"] {
     }
     set bare [string trimleft $instance "\\"]
     if {[regexp {^u_clamp\.u_and\[(\d+)\]$} $bare match index]} {
-        if {![regexp {\.A\(\s*([^()]+?)\s*\)} $pins match data] || ![regexp {\.B\(\s*([^()]+?)\s*\)} $pins match enable]} {
-            fail "clamp gate $bare has no A or B pin"
-        }
+        lassign [dict get $clamp_pins $index] instance data_pin data enable
         set clamp_data($index) $data
         set clamp_enable($index) $enable
         continue

@@ -1,6 +1,6 @@
 # Probes of the clamp simulation, found in a flat netlist of shimmy_ilv
 #
-# Writes an include for the clamp bench: a force to X on the net at the data pin (A) of every
+# Writes an include for the clamp bench: a force to X on the net at the data pin of every
 # clamp gate u_clamp.u_and[i], random start contents for every register file model, and a
 # vector of the outputs of every always-on flip-flop, that is every flop outside u_banks_sw.
 # usage: tclsh scripts/clamp_probes.tcl NETLIST.v OUTPUT.svh
@@ -9,6 +9,12 @@ lassign $argv netlist output
 set file [open $netlist]
 set text [read $file]
 close $file
+
+source [file join [file dirname [info script]] clamp_pins.tcl]
+if {[catch {clamp_pin_nets $text} clamp_pins]} {
+    puts "clamp probes: $clamp_pins"
+    exit 1
+}
 
 # An escaped name keeps its closing space in a hierarchical reference
 proc reference {name} {
@@ -28,11 +34,8 @@ foreach statement [split $text ";"] {
         continue
     }
     set bare [string trimleft $instance "\\"]
-    if {[string match u_clamp.u_and* $bare]} {
-        if {![regexp {\.A\(\s*([^()]+?)\s*\)} $pins match net]} {
-            puts "clamp probes: no data pin on $instance"
-            exit 1
-        }
+    if {[regexp {^u_clamp\.u_and\[(\d+)\]$} $bare match index]} {
+        set net [lindex [dict get $clamp_pins $index] 2]
         lappend forces "        force [reference $net] = 1'bx;"
     } elseif {$master == "fakeregfile_128x64"} {
         lappend memories [reference $instance]

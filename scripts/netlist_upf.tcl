@@ -73,9 +73,12 @@ proc driver_of {net} {
     return "NULL"
 }
 
+source [file join [file dirname [info script]] clamp_pins_db.tcl]
+
 set clamps {}
 set faults {}
 set groups [dict create]
+set data_pins [dict create]
 foreach inst [$block getInsts] {
     if {![string match {u_clamp.u_and\\\[*} [$inst getName]]} {
         continue
@@ -84,7 +87,12 @@ foreach inst [$block getInsts] {
     if {[supply_of $inst] != "VDD"} {
         lappend faults "[$inst getName] on [supply_of $inst]"
     }
-    set net [[$inst findITerm B] getNet]
+    if {[catch {clamp_data_pin $inst} data_pin]} {
+        lappend faults $data_pin
+        continue
+    }
+    dict set data_pins [$inst getName] $data_pin
+    set net [[$inst findITerm [expr {$data_pin == "A" ? "B" : "A"}]] getNet]
     set inverted 0
     while {$net != "NULL"} {
         set driver [driver_of $net]
@@ -141,7 +149,7 @@ puts $out "# VDD_SW is switched on the board, so the block holds no power switch
 puts $out [join $supply_commands "\n"]
 puts $out ""
 puts $out "# isolation of the region's outputs by the netlist's own clamps, nothing inserted"
-puts $out "# Each strategy names the data pin (A) of every clamp behind one enable net."
+puts $out "# Each strategy names the data pin of every clamp behind one enable net."
 set strategy 0
 set summary {}
 foreach key [lsort [dict keys $groups]] {
@@ -154,7 +162,7 @@ foreach key [lsort [dict keys $groups]] {
     puts $out "    -isolation_signal $enable -isolation_sense $sense -location parent \\"
     puts $out "    -elements {"
     foreach name [lsort -dictionary $members] {
-        puts $out "        $name/A"
+        puts $out "        $name/[dict get $data_pins $name]"
     }
     puts $out "    }"
     set cells {}

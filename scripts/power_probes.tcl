@@ -1,6 +1,6 @@
 # Probes of the power-aware clamp simulation, found in a flat netlist of shimmy_ilv with supplies
 #
-# Writes an include for the bench: the net at the data pin (A) of every clamp gate
+# Writes an include for the bench: the net at the data pin of every clamp gate
 # u_clamp.u_and[i], the outputs of every flip-flop on VDD, and random start contents for every
 # register file on VDD. A cell's domain is the supply net on its VDD pin, as the layout wired it.
 # usage: tclsh scripts/power_probes.tcl NETLIST.v OUTPUT.svh
@@ -23,6 +23,12 @@ proc quoted {name} {
     return "\"[string map {\\ \\\\} [string trim $name]]\""
 }
 
+source [file join [file dirname [info script]] clamp_pins.tcl]
+if {[catch {clamp_pin_nets $text} clamp_pins]} {
+    puts "power probes: $clamp_pins"
+    exit 1
+}
+
 set region_outputs {}
 set clamp_names {}
 set flops {}
@@ -40,11 +46,8 @@ foreach statement [split $text ";"] {
         exit 1
     }
     set bare [string trimleft $instance "\\"]
-    if {[string match u_clamp.u_and* $bare]} {
-        if {![regexp {\.A\(\s*([^()]+?)\s*\)} $pins match net]} {
-            puts "power probes: no data pin on $instance"
-            exit 1
-        }
+    if {[regexp {^u_clamp\.u_and\[(\d+)\]$} $bare match index]} {
+        set net [lindex [dict get $clamp_pins $index] 2]
         lappend region_outputs "        [reference $net]"
         lappend clamp_names "        [quoted $instance]"
     } elseif {$master == "fakeregfile_128x64"} {
