@@ -46,7 +46,7 @@ early: $(RESULTS)/3_place.def
 
 # CI: every step runs, and the last line counts them. The flow that CI runs is the low-power
 # layout's, the layout under work.
-CI_STEPS := testbench eco-bench grade-bench eco2-bench lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci
+CI_STEPS := testbench eco-bench grade-bench eco2-bench eco2-cases lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -247,7 +247,7 @@ LP_CHECK_SETTINGS = $(LP_SETTINGS) CHECKS=$(LP_DIR)/checks SOURCE_DIR=$(LP_SRC) 
 	SYNTH_STAGES=build/flow/$(LP_RUN)/synth/stages FINAL_DEF=$(LP_FINAL)/final.def \
 	STACK_GDS=$(LP_FINAL)/final.gds FINAL_SPEF=$(LP_DIR)/views/$(notdir $(FINAL_SPEF))
 
-.PHONY: lp-source lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci lp lp-views lp-checks lp-ir lp-port-budgets lp-picture lp-power
+.PHONY: eco2-cases lp-source lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci lp lp-views lp-checks lp-ir lp-port-budgets lp-picture lp-power
 
 lp-source:
 	python3 scripts/eco_source.py --out $(LP_SRC) --clock-period-ns 0.833 \
@@ -255,6 +255,13 @@ lp-source:
 
 lp-bench: lp-source
 	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/lp_bench
+
+# Release 1.3's RTL with the cases of lp/tb.patch, so that the new cases also run on it
+eco2-cases:
+	python3 scripts/eco_source.py --out build/eco2_cases/src --clock-period-ns 0.833 \
+		--flow-sdc constraints/grade_1200/func.sdc $(ECO2_PATCHES) lp/tb.patch
+	$(SIGNOFF) run signoff/shimmy_ilv_1200_eco2_cases.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+		--out $(OUT)/eco2_cases
 
 lp-place: lp-source
 	$(MAKE) --no-print-directory place $(LP_SETTINGS)

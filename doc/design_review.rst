@@ -10,7 +10,7 @@ T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
 of release 1.0. G-1 to G-9 are the faults that the 1.2 GHz grade's new layout met, in its
-scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts, and V-7 from a CI rehearsal. Each row gives the failing case, the fix now in the design
+scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts, and V-7 from a CI rehearsal. T-13 to T-15 are the testbench cases added for release 1.4, P-1 to P-7 come from an independent review of its power plan, and L-1 from its first own checks. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
 
@@ -567,7 +567,8 @@ checks and drop on the ECO's files.
        SRAM read enable, which is 0 from the second edge of any reset
        (the synchronizer holds it for at least two) and in the flush
        cycle (BIST starts only on drained queues), so no input reaches a
-       difference, though the proof did not finish.
+       difference, though the proof did not finish. That reason is wrong
+       (T-15).
      - Bench runs reg_reset and bist_fault (eco_bench_t11c), with BIST
        closing the port for 1,292 cycles. The same draw
        (eco_mutants_t11b_seed3) catches 30 of 30 and 18 of 20 control
@@ -851,7 +852,7 @@ checks and drop on the ECO's files.
        it, over 24 switches and BIST runs in both modes. The clamp window
        check offers returns on all four channels. REVISION is read and
        written, and the unmapped-address read moved to 0x08. A core reset in
-       the middle of a switch is not among the new cases.
+       the middle of a switch was not among these cases (added in T-13).
      - Sign-off bench and gatesim on ECO 2 (e2s1, runs/g05_eco2.rst).
    * - V-7
      - In a clone whose build folder is a plain folder inside it, as CI makes it, git took the
@@ -866,3 +867,163 @@ checks and drop on the ECO's files.
        (``GIT_CEILING_DIRECTORIES``) and fails on any skipped file.
      - CI rehearsal in a clean clone (runs/g05_eco2.rst): every patch applies, and the ECO 2
        bench builds and passes.
+   * - T-13
+     - No run asserted a core reset in the middle of a switch to four banks
+       while channels 4 to 7 held off their returns, and none offered a
+       request and a return in the first cycle after such a reset (the gap
+       left by V-6).
+     - minor
+     - The interface now says that a core reset ends a switch at any point,
+       the hold-off included, and that the CTRL write is sent again and
+       executes once in four-bank mode. The core reset run adds four such
+       resets. Lanes 0 and 1 keep their last load until the region's return
+       buffers are full of unowed returns, so the clamps wait for them and
+       the reset falls inside the hold-off with the clamps still open. Each
+       reset is checked at the ports at once and at every edge, then
+       ``req_ready`` and ``mem_rsp_ready`` of channels 0 to 3 by the fourth
+       edge, slot 0 on every lane, channels 4 to 7 clamped until the cut-off
+       write is answered, CTRL, STATUS (0x12), BIST_PASS, DROPPED and
+       DROP_TAG, and the next opening of the region.
+     - Bench run core_reset (test reset_holdoff): 4 of 4 resets fall 6 to 10
+       edges after the drain, with returns held off for the last 5 to 9
+       edges, the clamps open and 21 to 29 returns dropped before. The run
+       takes 16,689 cycles. It fails with ``mem_rsp_ready`` not gated at
+       once by the reset, a third core synchronizer stage (ready at edge 5),
+       the clamp register, the region clock enable, DROPPED or the BIST pass
+       bits kept through the reset, DROP_TAG taken from the highest lane, and
+       ``mem_rsp_ready`` of channels 4 to 7 one cycle early at the next
+       opening.
+   * - T-14
+     - The ports with ``test_mode`` high and ``scan_en`` low had no stated
+       behaviour and no run (T-2), so the register reset synchronizer's
+       bypass stuck open survived (seed 2, ``reg_rst_n`` held at 1 at pin A2
+       of ``u_rst_reg.u_bypass``, T-11). That mutant leaves the register
+       port out of reset whenever ``test_mode`` is high.
+     - minor
+     - The interface now states the behaviour in its own section. Every port
+       and register works as in functional use, except that each reset
+       releases two edges of its clock sooner. ``test_mode`` opens no clamp
+       and no clock gate. The register reset run adds test test_mode, which
+       measures both releases with ``test_mode`` low and high, resets the
+       register port with ``reg_ack`` high, and runs loads, switches, BIST and
+       both resets in traffic with ``test_mode`` high.
+     - Bench run reg_reset (test test_mode): ports ready at edge 4 and 2 after
+       ``rst_n`` rises, and the first read after a register reset
+       acknowledged after 7 and 5 ``reg_clk`` edges. The run takes 7,156
+       cycles. The seed 2 draw now catches 30 of 30 and 20 of 20 (29 of 30
+       before), the bypass mutant with ``reg_ack`` high after ``reg_rst_n``
+       fell. The run also fails with the bypass cut from the register port,
+       with a third synchronizer stage and with clamps that ``test_mode``
+       opens.
+   * - T-15
+     - Of the two survivors that T-12 kept, channel 5's early
+       ``mem_rsp_ready`` is caught since release 1.3, by the check at the
+       opening of the clamps. Bank 6's read flag kept through a reset or
+       flush still survives. T-12's reason is wrong. The region's clock stops
+       after the first edge of a core reset, so bank 6 can keep the flag set
+       until the next wake, which then loads a stale SRAM word into the
+       channel's output register.
+     - minor
+     - No fix. The stale word shows only on ``mem_req_row`` and
+       ``mem_req_tag`` of channel 6 while ``mem_req_valid`` is low, which the
+       interface now calls undefined, so no test can catch it and the
+       survivor stays.
+     - Seed 3 draw: 30 of 30 and 19 of 20, as before. Channel 5's mutant is
+       now caught first by the core reset run. A run on a patched copy that
+       resets the slice during bank 6 reads and then wakes the region showed
+       a different row and tag on channel 6 in 5 of 12 wakes, always with
+       ``mem_req_valid`` low, and every bench check passing.
+   * - P-1
+     - The gate enables of the request queues, return buffers, second skid
+       entries and bank output entries hold no reset term, so a register
+       behind a closed gate would miss its reset, leave X in the clamp
+       simulation and differ from 1.3 after a core reset.
+     - minor
+     - No design change. Every gated register of those groups is a data or
+       tag register behind a valid bit, which 1.3 does not reset either; the
+       reorder buffer's slot groups, whose bits do reset, have the core reset
+       in their enable. The specification's sentence that every register
+       resets synchronously now names the control registers and says that
+       data registers are undefined until first written.
+     - 1.4's synthesized netlist is equal to 1.3's RTL (equivalence checker,
+       exit 0, registers compared with the golden powered up in any state).
+       The four-state reset check passes on 1.4's final netlist (p02).
+   * - P-2
+     - The plan did not say how the tree is built across 180 gates. As sinks
+       of the tree, the gates put their flip-flops behind an extra stage,
+       which costs skew at the port registers and hold buffers on paths from
+       ungated to gated registers.
+     - minor
+     - The tree builder balances each gated subtree against the rest within
+       its 30 ps skew bound. It reports the gates 310 ps ahead of the last
+       register. On p02 this takes 1,198 clock buffers (551 on g05) and 5,658
+       hold buffers (3,156), 1,480 of them behind the input buffers of the
+       ports (543) and 4,178 inside (2,613). The clock buffers still draw
+       1.29 mW less than g05's, because the gated subtrees are quiet, and the
+       hold buffers 0.31 mW more. Hanging the gates at leaf level, as the
+       register file port gates are, is left for a later layout.
+     - Sign-off of p02: port skew, clock slew and every hold path met
+       (runs/p02_vt_recovery.rst); power split p02.
+   * - P-3
+     - The plan kept every load mux behind its gate in one place and removed
+       the return buffers' in another.
+     - minor
+     - Only the return buffer entries lose their mux, because their enable is
+       the write itself, built from the same terms as 1.3's load condition
+       (lowest free entry, ``mem_rsp_valid`` and the registered ready). Every
+       other group keeps its load conditions behind a wider enable. The
+       specification's clock gating section says so.
+     - Equivalence with 1.3's RTL as in P-1.
+   * - P-4
+     - The hold fix at the channel inputs covers only ``mem_rsp_*``, and its
+       25 ps beat the measured 23 ps difference by little.
+     - minor
+     - The second skid entry keeps its load mux, so ``req_addr`` keeps 1.3's
+       path. The views, timed without drivers as the parent times them, are
+       the pass criterion.
+     - ``make lp-port-budgets`` on p02's views: every group met at SS,
+       ``mem_rsp_data`` hold +49.0 ps (-10.5 ps on 1.3), ``req_addr`` hold
+       +20.1 ps.
+   * - P-5
+     - Two enables are far wider than their load: the second skid entry's
+       gate is open whenever the lane streams, and bank output entry 1's
+       whenever entry 0 is valid.
+     - minor
+     - Kept, because a tighter enable needs the channel's ready or the lane's
+       move, which would put a port or a long path on the gate. The measured
+       saving is small for both.
+     - Power split of p02: second skid entries 0.27 to 0.21 mW, bank output
+       entries 1.58 to 0.65 mW (all three entries).
+   * - P-6
+     - The plan counted about 6,900 gated flip-flops where its own table adds
+       up to 6,448, and gave no estimate of the result.
+     - minor
+     - Counts corrected in the specification, with the estimate and the
+       measured figures.
+     - Power split of 1.3 and p02 (runs/power_split_1300.rst,
+       runs/p01_clock_gating.rst).
+   * - P-7
+     - Threshold voltage recovery cannot reach the power goal, since SLVT
+       leakage at TT is 0.07 mW, and swapping several cells on one path on
+       the same slack can break setup.
+     - minor
+     - Kept for leakage at SS and the SLVT share, not for the goal. Swaps go
+       in batches with the timing updated after each, and a batch that takes
+       the worst slack below the margin is undone.
+     - p02: 5,521 cells SLVT to LVT and 6,047 LVT to RVT, 492 SLVT cells
+       left; sign-off setup and hold met after the swaps.
+   * - L-1
+     - The clamp simulation of p02's final netlist failed with every sample
+       unknown. Its probes took pin A of each clamp gate for the data pin,
+       and layout repair had swapped the two inputs of 15 clamps, so the
+       bench forced an enable net to X. The power-aware clamp simulation, the
+       clamp register check, the boundary check and the netlist UPF made the
+       same assumption.
+     - serious
+     - Each of them now finds a clamp's data pin by its connections: the
+       enable pin is the one that comes, through buffers and inverters, from
+       the gate that joins ``scan_en`` and the clamp register
+       (scripts/clamp_pins.tcl for netlists, scripts/clamp_pins_db.tcl for
+       layouts). A clamp where neither or both pins qualify fails the check.
+     - ``make lp-checks`` on p02; the same scripts find every data pin on A
+       in r22, r22_eco1 and g05_eco2.

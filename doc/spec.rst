@@ -951,6 +951,93 @@ two levels. Scan shift uses the same trees at 10 ns.
      - 24.2 ps
      - 45.45 ps
 
+Clock gating (release 1.4)
+==========================
+
+Release 1.4 is the 1.2 GHz grade built to draw no more than release 1.1 at the strided workload
+(45.0 mW). In release 1.3 the registers' clock pins alone take 13.31 mW of 49.13 mW, because
+every flip-flop takes every clock edge, and most of them only hold (runs/power_split_1300.rst).
+Release 1.4 therefore clocks the registers that hold most often through clock gates, in a patch
+(lp/rtl.patch) applied after ECO 2's. Each gate is an ``ilv_clock_gate`` (the kit's ICGx1) with
+``scan_en`` as its test enable, so scan shift clocks every flip-flop.
+
+Each gate's enable covers every cycle in which a register of its group can change, and is
+built from registers, or from a port and registers. The registers keep their own load
+conditions behind the gate, so every register takes exactly the value it takes in release 1.3.
+Only the return buffer entries lose their load mux, because their enable is the write itself,
+built from the same terms as before.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Group
+     - Gates
+     - Flip-flops
+     - Enable
+   * - Return buffer entry of a channel (data and tag)
+     - 24
+     - 1,752
+     - lowest free entry, ``mem_rsp_valid`` and the registered ready
+   * - Request queue entry 0 of a lane and bank (row and slot)
+     - 32
+     - 1,248
+     - first skid entry valid and bound for the bank, or entry 0 valid
+   * - Request queue entry 1 of a lane and bank
+     - 32
+     - 1,248
+     - first skid entry valid and bound for the bank, and entry 0 or 1 valid
+   * - Second skid entry of a lane
+     - 4
+     - 192
+     - ``req_valid``, the registered ready, and a skid entry valid
+   * - Reorder buffer slot group of eight slots (issued and valid bits)
+     - 64
+     - 1,024
+     - core reset, or the group holds the tail, the head or the slot of the valid return
+       on the lane bus
+   * - Bank output entry 0
+     - 8
+     - 328
+     - a new entry this cycle, or entry 0 valid
+   * - Bank output entry 1
+     - 8
+     - 328
+     - entry 0 valid
+   * - Bank output entry 2
+     - 8
+     - 328
+     - a new entry this cycle, and entry 1 or 2 valid
+
+That is 180 gates and 6,448 flip-flops. At 1.44 uW a flip-flop and the shares of cycles in
+which these groups hold at the workload (91 to 99.9%, 72% for bank output entry 0), we
+expected about 8 mW less before the gates' own cost. Layout p02 measures 40.31 mW, 8.8 mW
+below 1.3 (runs/p02_vt_recovery.rst), with the registers at 7.36 mW against 14.40 and the
+clock tree at 4.98 mW against 6.27.
+
+The gates inside banks 4 to 7 sit in the switched region and take the region's gated clock.
+The tree builder takes each gate as a sink and balances its subtree against the others within
+its skew bound, so the gates stand about one subtree ahead of their flip-flops. Gating adds no
+enable path of its own to the ports but two: ``mem_rsp_valid`` into the return buffer gates
+and ``req_valid`` into the second skid entry's gates, both shorter than the paths that the
+load muxes had.
+
+Not gated: the bank arbiters' and the return crossbar's pipeline registers load in every
+cycle, valid or not, and holding them on a low valid would change their contents in idle
+cycles. The reorder buffer's output registers drive ``load_data``. The first skid entry loads
+in almost every cycle at the workload.
+
+Two further steps belong to the low-power layout. Repair may use SLVT cells, and after routing
+every cell whose setup slack stays above the margin goes back from SLVT to LVT and from LVT to
+RVT (flow/vt_recovery.tcl). The flow repairs the hold of the channel returns
+(``mem_rsp_valid``, ``mem_rsp_data``, ``mem_rsp_tag``) against an arrival 25 ps before the
+clock edge, since the parent times the hand-off views without drivers, where these inputs
+arrive about 23 ps sooner than with the specification's BUFx2 (review row G-8).
+
+Power is measured as for release 1.3: sign-off's power run in the functional mode with eight
+banks at TT, on the locked bench's workload window and activity, with every pin's activity,
+clock pins included.
+
 Timing budget
 =============
 
