@@ -309,7 +309,7 @@ lp-power:
 # Whole flow to GDS and the hand-off views of every layout, then sign-off, the project's own
 # checks and the drop of the three current releases: 1.1 (ECO 1), 1.3 (ECO 2) and 1.4 (the
 # low-power layout). The layouts of 1.0 and 1.2 are rebuilt because ECO 1 and ECO 2 start from
-# them, and each final DEF is compared with its release's checksum in runs/release_defs.sha256.
+# them, and every final DEF is compared with its release's checksum in runs/release_defs.sha256.
 # The block's layout comes first, since ECO 1 starts from it and the grades' sign-off compares
 # their outlines and pins with it. Three lanes then run side by side: ECO 1's; the grade's layout,
 # which then hands over to ECO 2's; and the low-power layout's. Each lane runs at LANE_THREADS with
@@ -344,7 +344,8 @@ LP_STEPS = "$(MAKE) --no-print-directory lp lp-views $(LANE)" \
 	"$(MAKE) --no-print-directory lp-port-budgets $(LANE)" \
 	"$(MAKE) --no-print-directory lp-ir $(LANE)" \
 	"$(MAKE) --no-print-directory lp-ir RAM_MW=liberty $(LANE)" \
-	"$(MAKE) --no-print-directory lp-power $(LANE)"
+	"$(MAKE) --no-print-directory lp-power $(LANE)" \
+	"$(MAKE) --no-print-directory release-compare RELEASE=1.4 RELEASE_DEF=$(LP_FINAL)/final.def"
 
 .PHONY: release-compare
 release-compare:
