@@ -247,7 +247,7 @@ LP_CHECK_SETTINGS = $(LP_SETTINGS) CHECKS=$(LP_DIR)/checks SOURCE_DIR=$(LP_SRC) 
 	SYNTH_STAGES=build/flow/$(LP_RUN)/synth/stages FINAL_DEF=$(LP_FINAL)/final.def \
 	STACK_GDS=$(LP_FINAL)/final.gds FINAL_SPEF=$(LP_DIR)/views/$(notdir $(FINAL_SPEF))
 
-.PHONY: eco2-cases lp-source lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci lp lp-views lp-checks lp-ir lp-port-budgets lp-picture lp-power
+.PHONY: lp-equivalence-1300 eco2-cases lp-source lp-bench lp-place lp-early lp-checks-ci lp-check-cases-ci lp lp-views lp-checks lp-ir lp-port-budgets lp-picture lp-power
 
 lp-source:
 	python3 scripts/eco_source.py --out $(LP_SRC) --clock-period-ns 0.833 \
@@ -288,6 +288,14 @@ lp-checks: lp-source
 lp-ir: lp
 	$(MAKE) --no-print-directory ir $(LP_SETTINGS) IR_SOURCE_DIR=$(LP_SRC) IR_PERIOD_NS=0.833 \
 		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
+
+# 1.4's RTL against 1.3's, through 1.4's synthesized netlist: that netlist against a copy of 1.3's
+# sources of its own, with 1.4's synthesis stages as hints
+lp-equivalence-1300: lp
+	python3 scripts/eco_source.py --out $(LP_DIR)/src_1300 --clock-period-ns 0.833 \
+		--flow-sdc constraints/grade_1200/func.sdc $(ECO2_PATCHES)
+	$(MAKE) --no-print-directory check-equivalence $(LP_CHECK_SETTINGS) SOURCE_DIR=$(LP_DIR)/src_1300 \
+		EQUIVALENCE_NETLIST=build/flow/$(LP_RUN)/synth/shimmy_ilv.v CHECKS=$(LP_DIR)/checks/rtl_1300 EQ_BUDGET_S=1800
 
 lp-port-budgets:
 	$(MAKE) --no-print-directory port-budgets $(LP_CHECK_SETTINGS)
@@ -342,6 +350,7 @@ LP_STEPS = "$(MAKE) --no-print-directory lp lp-views $(LANE)" \
 	"$(SIGNOFF) run $(LP_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_lp" \
 	"$(MAKE) --no-print-directory lp-checks $(LANE)" \
 	"$(MAKE) --no-print-directory lp-port-budgets $(LANE)" \
+	"$(MAKE) --no-print-directory lp-equivalence-1300 $(LANE)" \
 	"$(MAKE) --no-print-directory lp-ir $(LANE)" \
 	"$(MAKE) --no-print-directory lp-ir RAM_MW=liberty $(LANE)" \
 	"$(MAKE) --no-print-directory lp-power $(LANE)" \

@@ -440,6 +440,15 @@ the worst offset and the kit's sheet resistances, reads 1.44% on VDD, 0.65% on
 VDD_SW and 1.39% on VSS at 45.7 mW. The same layout with full via stacks
 under the macro grids (r21) read 1.47%, 0.63% and 1.32% (s05).
 
+Release 1.4 (layout p02) keeps 1.0's grid and draws 40.3 mW at 1.2 GHz, where
+release 1.3 draws 49.1 mW. Its clock gates take power out of the logic only,
+and the SRAMs' share is unchanged, so the drop falls little. ``make lp-ir``
+reads 1.05% on VDD, 1.45% on VDD_SW and 1.07% on VSS at 1.64 mW per SRAM (the
+specification's 1.5 mW scaled to 1.2 GHz), and 2.10%, 0.50% and 2.34% at the
+SRAMs' Liberty power. Sign-off's own ir check reads 1.48%, 0.40% and 1.45% at
+40.3 mW (run s19w in the working tree). Release 1.3 read 1.06%, 1.53% and
+1.14%, 2.12%, 0.86% and 2.37%, and 1.51%, 0.70% and 1.47%.
+
 Without a clock tree a clock gate drives every register behind it alone, and
 the register clock pins see that driver's slew. The analysis therefore keeps
 the clocks ideal on a database without a tree, gives a clock gate one buffer's
