@@ -797,6 +797,35 @@ the ECO cannot touch those cells and clocks.
 The layout step and what it changed are described in the document ECO 2:
 region return hold-off.
 
+Release 1.4: the low-power layout
+=================================
+
+Release 1.4 is a drop-in for release 1.3. It has 1.3's function, REVISION
+(0x07 reads 0x0000_0001) included, the same 833 ps clock and port budgets, and
+1.0's outline, ports, pin shapes, pin order, supply pins and bump map. It is a
+new full layout, so its cells and masks are its own and nothing of 1.3's GDS
+is reused. It draws 40.3 mW at the strided workload, where 1.3 draws 49.1 mW,
+so the node's power budget is that of release 1.1 at 1.1 GHz (45.0 mW).
+
+The saving comes from 180 clock gates that clock the request queues, the
+return buffer entries, the reorder buffer's slot tables and the bank output
+registers only in cycles that can load them. Every register takes exactly the
+values it takes in 1.3, so nothing changes at the ports. The gates take
+``scan_en`` as their test enable, so scan shift clocks every flip-flop as
+before, and the chains hold the same 9,226 flip-flops, in a new order that the
+chain list view gives.
+
+1.4's views meet every port budget timed without drivers at the ports, as the
+parent times them, so the extra hold that 1.2 and 1.3 ask of the parent at
+``mem_rsp_data`` (Release 1.2) does not apply to 1.4. The tightest groups on
+the views are ``req_addr`` hold (+20.1 ps), ``load_ready`` setup (+25.4 ps) and
+``mem_rsp_data`` setup (+25.6 ps) at SS.
+
+The static drop at 1.4's power is 1.48% on VDD, 0.40% on VDD_SW and 1.45% on
+VSS in sign-off, within the block's 2.4% share. The spare groups are those of
+1.2 and 1.3, with two more inverters and NOR2 gates in each group beside
+``u_csr``, so the spare list view differs from 1.3's.
+
 Hand-off views
 ==============
 
@@ -929,8 +958,9 @@ Known limits
   grid also covers the bank arbiters and the queues' pop logic, where the
   worst setup paths are. The 440 cells take about 62 um2, under 1% of the
   cell area.
-* The behaviour with ``test_mode`` high outside scan shift is not specified
-  and was not tested.
+* The behaviour with ``test_mode`` high outside scan shift is specified in the
+  interface (Test mode outside scan shift) and tested from release 1.4's
+  testbench cases on. No constraint mode times that state.
 * Two stacked slices are checked by a supply trace and by the flow's DRC
   deck on 5 um each side of the seam. The deck on the whole stacked pair did
   not finish, so its 30 um latch-up rule is judged only within that window.

@@ -7,7 +7,8 @@ of its own, and every release builds from the same checkout. Release 1.0 is the 
 1.1 GHz. Release 1.1 is r22 with ECO 1, the DROP_TAG register, as a functional ECO on r22's
 routed database (layout r22_eco1). The 1.2 GHz speed grade is a new full layout of release 1.1's
 function at 1.2 GHz (layout g05), and release 1.3 is g05 with ECO 2, a metal-only change built
-from its spare cells (layout g05_eco2).
+from its spare cells (layout g05_eco2). Release 1.4 is a new full layout of 1.3's function at
+1.2 GHz with clock gating, which draws less than 1.1 does at 1.1 GHz (layout p02).
 
 Release 1.0
 ===========
@@ -181,6 +182,12 @@ Release 1.1
 
 What it is
 ----------
+
+.. figure:: images/layout_eco1.png
+
+   Routed layout r22_eco1 (``make eco-picture``): the reorder buffer's SRAMs two by two in the
+   west, banks 0 to 3 in the south-east, the switched region in the north-east, and the cells
+   that ECO 1 added in magenta beside the reorder buffer and the register block.
 
 Release 1.1 adds the read-only register DROP_TAG (address 0x06), which holds the tag of the first
 return dropped since DROPPED was last cleared or the core reset. It is ECO 1, a functional ECO on release 1.0's
@@ -405,6 +412,12 @@ Release 1.3
 What it is
 ----------
 
+.. figure:: images/layout_eco2.png
+
+   Routed layout g05_eco2 (``make eco2-picture``): g05's floorplan and cells, with the 58 spare
+   cells that ECO 2 joined in magenta beside the register block, west of the clamps and in the
+   switched region.
+
 Release 1.3 is release 1.2's layout g05 with ECO 2, a metal-only change built from g05's spare
 cells, so that parts can be made from 1.2's base layers. It adds the region return hold-off
 (channels 4 to 7 take no return around a change of the clamp register, which 1.2 left to the
@@ -489,3 +502,86 @@ What stayed open
 * The views' hold of ``mem_rsp_data`` without drivers (row G-8), which a metal-only change cannot
   touch; the integration notes give what the parent must provide.
 * Everything else open for 1.2 but the channel rule, which 1.3 now enforces.
+
+Release 1.4
+===========
+
+What it is
+----------
+
+Release 1.4 is a new full layout, p02, of release 1.3's function at 1.2 GHz, in release 1.0's
+outline, ports, pin order and bumps, so that it drops into the same slice position as 1.0 to 1.3.
+It draws 40.3 mW at the strided workload where 1.3 draws 49.1 mW, under the 45.0 mW of release
+1.1 at 1.1 GHz, so the node's power budget does not grow with the speed grade. Its configuration
+is signoff/shimmy_ilv_1200_lp.toml with the specification's limits in
+signoff/shimmy_ilv_1200_lp.limits.toml, which are the grade's with the power goal.
+
+How it was built
+----------------
+
+The power of 1.3 was split first (runs/power_split_1300.rst): the registers' clock pins took
+13.3 mW, and most registers hold in most cycles. ``make lp`` applies lp/rtl.patch after ECO 2's
+patches to a copy of the sources (build/lp_1200/src). The patch clocks 6,448 flip-flops of five
+register groups through 180 clock gates whose enables cover every load, so every register keeps
+1.3's values (the specification's clock gating section). The layout runs the grade's settings
+with flow/lp_1200.mk and constraints/lp_1200: hold at the channel returns repaired against a
+minimum input delay of -25 ps, two more inverters and NOR2 gates in each spare group beside the
+register block, and a threshold voltage recovery after routing. p01 was the first layout (40.55
+mW, runs/p01_clock_gating.rst), and p02 adds the recovery (runs/p02_vt_recovery.rst). An
+independent review of the power plan found the faults in rows P-1 to P-7 of the review table.
+The testbench is 1.3's with new cases in lp/tb.patch (rows T-13 to T-15), which also run on 1.3's
+RTL (``make eco2-cases``).
+
+Sign-off runs
+-------------
+
+- s19w, the whole sign-off of p02 in the working tree, started at commit 3751a87:
+  see runs/p02_vt_recovery.rst.
+- s19r, the same with ``--record`` at commit 1075a45, whose figures are 1.4's rows in
+  runs/signoff.csv.
+- ``make lp-checks``, ``lp-ir`` (both SRAM powers), ``lp-port-budgets``, ``lp-equivalence-1300``
+  and ``lp-power`` on p02 at commit 1075a45 and later, all passed.
+
+Figures
+-------
+
+.. list-table:: Release 1.4 on p02
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured
+   * - Power at the workload (s19w)
+     - 40.3 mW: SRAMs 21.6, registers 7.4 (clock pins 5.7), clock tree 5.0, logic 3.4, repair
+       buffers 1.9, hold buffers 0.8, clock gates 0.3
+   * - Setup slack SS / TT / FF
+     - func +72.7 / +315.4 / +450.5 ps, half +202.3 / +403.4 / +517.2 ps, shift +5,658 /
+       +5,759 / +5,817 ps
+   * - Hold slack SS / TT / FF
+     - +24.3 / +14.6 / +7.5 ps in func and half, +27.4 / +17.9 / +10.7 ps in shift
+   * - Port budgets on the views without drivers
+     - every group met at SS; ``mem_rsp_data`` hold +49.0 ps
+   * - Clock and hold buffers
+     - 1,198 and 5,658 (g05: 551 and 3,156)
+   * - SLVT cells, cell leakage at TT and SS 100 C
+     - 492 of 53,350 (0.9%); 0.021 and 0.195 mW (1.3: 0.082 and 0.557 mW)
+   * - Static drop VDD / VDD_SW / VSS
+     - 1.48 / 0.40 / 1.45% in sign-off, 1.05 / 1.45 / 1.07% at 1.64 mW per SRAM and 2.10 /
+       0.50 / 2.34% at the SRAMs' Liberty power (``make lp-ir``)
+   * - Scan
+     - 16 chains of 42 to 702 flip-flops (9,226), all shift clean
+   * - Clock skew at SS (own check)
+     - 62 ps on ``clk_always_on``, 71 ps on ``clk_region``
+   * - Spares
+     - 40 groups, 496 cells with their tie cells; the four groups beside ``u_csr`` hold four
+       inverters and four NOR2 gates each, two more of each than g05's
+
+What stays open
+---------------
+
+* The clock tree takes each gate as a sink, with more clock and hold buffers than g05 (row P-2).
+* Sign-off's rtl check judged the gated request queue registers by random simulation (4,040 of
+  30,108 compare points), not by a proof; the project's own equivalence check proves them.
+* One mutant of the third draw survives (row T-15).
+* Everything else open for 1.3 but row G-8, which 1.4 closes.
+

@@ -19,6 +19,11 @@ if {[llength $libraries] == 0} {
     puts "FAIL power split: no library list in $signoff_out/power/power.tcl"
     exit 1
 }
+# Another corner's cells (LIBRARY_CORNER=SS) give that corner's leakage; the activity stays the
+# workload's at TT
+if {[info exists ::env(LIBRARY_CORNER)] && $::env(LIBRARY_CORNER) ne "TT"} {
+    set libraries [string map [list _TT_ _$::env(LIBRARY_CORNER)_] $libraries]
+}
 foreach library $libraries { read_liberty $library }
 read_db $signoff_out/layout/final.odb
 set spef $signoff_out/parasitics/TT.spef
