@@ -30,3 +30,5 @@ g09_lvt_tree,route,3,16.3,0.0,7.4,101,0,10725,56474
 g05_eco2,route,3,19.9,0.0,7.8,,0,10788,57053
 g10_leaf_aim_37p5,route,3,16.5,0.0,8.3,111,0,10788,56936
 g11_leaf_aim_33p1,route,3,20.0,0.0,8.2,150,0,10822,57576
+p01_clock_gating,route,3,18.4,0.0,4.8,126,0,10961,58568
+p02_vt_recovery,route,3,15.0,0.0,4.8,126,0,10961,58568
