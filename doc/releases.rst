@@ -555,10 +555,11 @@ Figures
      - 40.3 mW: SRAMs 21.6, registers 7.4 (clock pins 5.7), clock tree 5.0, logic 3.4, repair
        buffers 1.9, hold buffers 0.8, clock gates 0.3
    * - Setup slack SS / TT / FF
-     - func +72.7 / +315.4 / +450.5 ps, half +202.3 / +403.4 / +517.2 ps, shift +5,658 /
-       +5,759 / +5,817 ps
+     - func +11.5 / +112.1 / +164.7 ps, half +10.6 / +112.1 / +164.3 ps, shift +594.4 /
+       +676.8 / +721.3 ps (s19w); the worst paths run from ``mem_rsp_data`` into the return
+       buffers
    * - Hold slack SS / TT / FF
-     - +24.3 / +14.6 / +7.5 ps in func and half, +27.4 / +17.9 / +10.7 ps in shift
+     - +24.3 / +14.6 / +7.5 ps in every mode (s19w)
    * - Port budgets on the views without drivers
      - every group met at SS; ``mem_rsp_data`` hold +49.0 ps
    * - Clock and hold buffers

@@ -70,9 +70,9 @@ Results
      - +19.9, +7.8 ps
      - +18.4, +4.8 ps
 
-Sign-off's slack on p01 (ps, SS / TT / FF): setup +126.2 / +340.4 / +463.3 in func, +202.3 /
-+403.4 / +517.2 in half and +5,679 / +5,771 / +5,823 in shift; hold +24.6 / +14.8 / +7.5 in func
-and half and +27.4 / +17.9 / +10.7 in shift. Slack and electrical passed (66 and 19 items).
+Sign-off's slack on p01 (worst per mode and corner, ps, SS / TT / FF): setup +19.4 / +121.3 /
++170.6 in func, +18.5 / +121.3 / +170.1 in half and +594.4 / +676.8 / +721.3 in shift; hold
++24.6 / +14.8 / +7.5 in every mode. Slack and electrical passed (66 and 19 items).
 
 Diagnosis
 ---------
@@ -84,6 +84,7 @@ figure is 4.45 mW under the goal, so no further lever was needed for it.
 The tree grew from 551 to 1,198 buffers, and the hold buffers from 3,156 to 5,658: 937 more
 behind the channel inputs, for the 25 ps of hold margin there, and 1,565 more inside, where
 paths run from ungated registers into gated groups whose clock comes one subtree later (review
-row P-2). The flow's worst setup slack of +18.4 ps is a scan output path under the one-period
-bound that the flow's constraints put on scan ports, while sign-off's functional modes had more
-than 120 ps to spare. That left room to take SLVT cells back to slower thresholds (p02).
+row P-2). The worst setup paths at SS run from ``mem_rsp_data`` into the return buffer entries,
+whose hold buffers for the 25 ps margin also delay them, and the flow's worst (+18.4 ps) is of
+the same kind. Most other paths had far more, which left room to take SLVT cells back to
+slower thresholds (p02).

@@ -41,11 +41,11 @@ Results
      - 0.085 mW, not run
      - 0.021 mW, 0.195 mW
    * - Worst setup at SS, func / half / shift
-     - +126.2 / +202.3 / +5,679 ps
-     - +72.7 / +202.3 / +5,659 ps
-   * - Worst hold at FF, func and half / shift
-     - +7.5 / +10.7 ps
-     - +7.5 / +10.7 ps
+     - +19.4 / +18.5 / +594.4 ps
+     - +11.5 / +10.6 / +594.4 ps
+   * - Worst hold at FF, every mode
+     - +7.5 ps
+     - +7.5 ps
 
 Release 1.3's cells leak 0.082 mW at TT and 0.557 mW at SS (0.418 mW of it in its 5,642 SLVT
 cells), and the SRAMs' stand-in Liberty adds 1.55 mW at both. The power by group of p02 is p01's
@@ -59,7 +59,7 @@ signoff/shimmy_ilv_1200_lp.toml -j 6``, started at commit 3751a87 with lp/tb.pat
 in e3ef133). s19r is the same run with ``--record`` at commit 1075a45, whose figures are the
 low-power layout's rows in runs/signoff.csv.
 
-.. list-table:: Sign-off slack of p02 (s19w, ps, SS / TT / FF)
+.. list-table:: Sign-off slack of p02 (s19w, worst per mode and corner, ps, SS / TT / FF)
    :header-rows: 1
 
    * - Check
@@ -67,17 +67,23 @@ low-power layout's rows in runs/signoff.csv.
      - half
      - shift
    * - Setup
-     - +72.7 / +315.4 / +450.5
-     - +202.3 / +403.4 / +517.2
-     - +5,658.5 / +5,759.3 / +5,816.8
+     - +11.5 / +112.1 / +164.7
+     - +10.6 / +112.1 / +164.3
+     - +594.4 / +676.8 / +721.3
    * - Hold
      - +24.3 / +14.6 / +7.5
      - +24.3 / +14.6 / +7.5
-     - +27.4 / +17.9 / +10.7
+     - +24.3 / +14.6 / +7.5
 
-The worst setup path in func runs from the clamp register to ``scan_out[13]`` under the scan
-ports' one-period bound, and the worst hold path at FF from a tag register to a data register of
-a region return buffer (a scan link). The project's own checks (``make lp-checks`` at 1075a45) all
+s19w passed 29 checks and failed one, the record, because runs/signoff.csv had no row for the
+new configuration yet; s19r then wrote them. The worst setup paths at SS run from
+``mem_rsp_data`` into the return buffer entries (+10.6 ps in half, +11.5 ps in func), whose hold
+buffers for the 25 ps margin at the channel returns also delay them. The worst hold path at FF
+runs from a tag register to a data register of a region return buffer (a scan link). Sign-off's
+rtl check noted that 4,040 of its 30,108 compare points, the gated request queue registers, rest
+on 20,000 random cycles rather than a proof.
+
+The project's own checks (``make lp-checks`` at 1075a45) all
 passed: equivalence of the final netlist, reset, clamp and power-aware clamp simulations, scan
 shift through 16 chains of 42 to 702 flip-flops (9,226), the boundary, cells (SLVT 0.9%), clock
 skew (62 ps on ``clk_always_on`` and 71 ps on ``clk_region`` at SS, against 54 and 63 ps on 1.3),
