@@ -60,6 +60,26 @@ shimmy_ilv_1200_eco2,setup_slack_ns,0.027892
 shimmy_ilv_1200_eco2,synth_cells,42430
 shimmy_ilv_1200_eco2,timed_endpoints,60126
 shimmy_ilv_1200_eco2,wire_length_um,427171
+shimmy_ilv_1200_lp,bench_cycles,2756
+shimmy_ilv_1200_lp,bench_loads_per_cycle,3.85
+shimmy_ilv_1200_lp,bench_request_latency_cycles,5
+shimmy_ilv_1200_lp,bench_return_latency_cycles,4
+shimmy_ilv_1200_lp,bench_window_end_ns,1723
+shimmy_ilv_1200_lp,bench_window_start_ns,388
+shimmy_ilv_1200_lp,cell_area_um2,7437.99
+shimmy_ilv_1200_lp,core_area_um2,18801.2
+shimmy_ilv_1200_lp,die_area_um2,20079.4
+shimmy_ilv_1200_lp,excepted_endpoints,1658
+shimmy_ilv_1200_lp,exceptions,17
+shimmy_ilv_1200_lp,hold_slack_ns,0.007487
+shimmy_ilv_1200_lp,max_delays_ns,10.833
+shimmy_ilv_1200_lp,multicycles,3
+shimmy_ilv_1200_lp,period_ns,0.833
+shimmy_ilv_1200_lp,power_mw,40.31
+shimmy_ilv_1200_lp,setup_slack_ns,0.010638
+shimmy_ilv_1200_lp,synth_cells,40923
+shimmy_ilv_1200_lp,timed_endpoints,59099
+shimmy_ilv_1200_lp,wire_length_um,422097
 shimmy_ilv_eco1,bench_cycles,2723
 shimmy_ilv_eco1,bench_loads_per_cycle,3.85
 shimmy_ilv_eco1,bench_request_latency_cycles,5

@@ -11,74 +11,73 @@ board can power them down in the half-memory configuration. The block is one fla
 1.1 GHz. Release 1.2 is a 1.2 GHz speed grade of the same function in a new full layout, g05,
 with the same outline, pins and bumps and 40 spare cell groups. Release 1.3 is g05 with ECO 2, a
 metal-only change from those spares: the slice holds off returns on channels 4 to 7 around every
-change of the clamps, and REVISION at 0x07 reads 1.
+change of the clamps, and REVISION at 0x07 reads 1. Release 1.4 is a new full layout of 1.3's function
+at 1.2 GHz, p02, in the same outline, pins and bumps, whose 180 clock gates bring the power at
+the strided workload from 49.1 mW to 40.3 mW, under the 45.0 mW that 1.1 draws at 1.1 GHz.
 
-![Routed layout r22_eco1 (release 1.1, make eco-picture): the reorder buffer's SRAMs two by two in the west, banks 0 to 3 in the south-east, the switched region in the north-east, and the cells that ECO 1 added in magenta beside the reorder buffer and the register block](doc/images/layout_eco1.png)
+![Routed layout p02 (release 1.4, make lp-picture): the reorder buffer's SRAMs two by two in the west, banks 0 to 3 in the south-east and the switched region in the north-east, with the 180 clock gates of release 1.4 highlighted](doc/images/layout_lp.png)
 
-![Routed layout g05_eco2 (release 1.3, make eco2-picture): g05's floorplan and cells, with the 58 spare cells that ECO 2 joined in magenta beside the register block, west of the clamps and in the switched region](doc/images/layout_eco2.png)
-
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and what the chip must provide is in [doc/integration.rst](doc/integration.rst). [doc/power_grid.rst](doc/power_grid.rst) derives the grid and the drop budget, [doc/ordering_model.rst](doc/ordering_model.rst) gives the Murphi models of the ordering rules, [doc/design_review.rst](doc/design_review.rst) the review table, and [doc/pin_order.csv](doc/pin_order.csv) the pin order. [doc/eco2.rst](doc/eco2.rst) describes ECO 2. [doc/releases.rst](doc/releases.rst) tells how each release was built and signed off, with 1.0's and 1.2's figures, and [runs/](runs/) holds the table of layout runs and a record of each run that decided something.
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and what the chip must provide is in [doc/integration.rst](doc/integration.rst). [doc/power_grid.rst](doc/power_grid.rst) derives the grid and the drop budget, [doc/ordering_model.rst](doc/ordering_model.rst) gives the Murphi models of the ordering rules, [doc/design_review.rst](doc/design_review.rst) the review table, and [doc/pin_order.csv](doc/pin_order.csv) the pin order. [doc/eco2.rst](doc/eco2.rst) describes ECO 2, and the specification's clock gating section release 1.4's power plan. [doc/releases.rst](doc/releases.rst) tells how each release was built and signed off, with 1.0's and 1.2's figures and the earlier layout pictures, and [runs/](runs/) holds the table of layout runs and a record of each run that decided something.
 
 ## Targets and results
 
-The two current releases are 1.1 at 1.1 GHz and 1.3 at 1.2 GHz. Release 1.1 is release 1.0's
-layout r22 with ECO 1, the DROP_TAG register, placed and routed on r22's database (layout
-r22_eco1); its figures come from run s13 at commit 32b146a, and s15 and s16 printed them again.
-Release 1.3 is the 1.2 GHz grade's layout g05 with ECO 2 (layout g05_eco2); its figures come from
-run e2s1, a whole sign-off of g05_eco2 in the working tree at commit 55051f3, and its own checks
-and drop from the runs named in runs/g05_eco2.rst. Run s18, one `make signoff` in a clean clone of
-commit 1071643, signed off all four configurations again with the same figures
-(runs/s18_signoff_1300.rst). Releases 1.0 (r22, commit 21eb3e9) and 1.2 (g05, run s16 at commit
-e59d8ea) stay buildable from the same checkout, and their figures are in doc/releases.rst.
+The three current releases are 1.1 at 1.1 GHz and 1.3 and 1.4 at 1.2 GHz. Release 1.1 is release
+1.0's layout r22 with ECO 1, the DROP_TAG register (layout r22_eco1); its figures come from run
+s13 at commit 32b146a, which s15, s16 and s18 printed again. Release 1.3 is the grade's layout
+g05 with ECO 2 (layout g05_eco2); its figures come from run e2s1 at commit 55051f3 and the runs
+in runs/g05_eco2.rst, and s18 printed them again. Release 1.4 is the low-power layout p02; its
+figures come from s19w, a whole sign-off of p02 in the working tree started at commit 3751a87,
+and from the own checks, views and drop at commit 1075a45 (runs/p02_vt_recovery.rst). Releases
+1.0 (r22) and 1.2 (g05) stay buildable from the same checkout, and their figures are in
+doc/releases.rst.
 
-| Target | Specification | 1.1 at 1.1 GHz (r22_eco1) | 1.3 at 1.2 GHz (g05_eco2) |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 909 ps for 1.1 and 833 ps for 1.3, in func and half | 909 ps, all three modes timed at SS, TT and FF (s13, 32b146a) | 833 ps, all three modes timed at SS, TT and FF (e2s1, 55051f3) |
-| Setup slack SS / TT / FF, 30 ps uncertainty | at least 0 | func and half +31.0 / +153.0 / +217.2 ps, shift +679.3 / +756.7 / +800.3 ps (s13, 32b146a) | func and half +27.9 / +124.6 / +168.3 ps, shift +594.9 / +675.1 / +720.3 ps (e2s1, 55051f3) |
-| Hold slack SS / TT / FF, 10 ps uncertainty | at least 0 | +30.4 / +17.0 / +8.0 ps in every mode (s13, 32b146a) | +12.6 / +10.3 / +8.7 ps in func and half, +12.6 / +10.3 / +7.5 ps in shift (e2s1, 55051f3) |
-| Register port and scan clocks | `reg_clk` at 100 MHz, asynchronous to the core, and scan shift at 100 MHz | crossings listed and bounded, shift timed as above (s13, 32b146a) | as in 1.2, with the core-side bounds at 833 ps (e2s1, 55051f3) |
-| Port budgets | west edge 360 ps, east edge 450 ps, register port 4 ns | met in s13 (32b146a), tightest group `mem_rsp_data` hold +21.7 ps at SS (`make port-budgets` on the views of r22_eco1) | met in sign-off with the specification's BUFx2 drivers (e2s1, 55051f3); on the views without drivers `mem_rsp_data` hold misses by 10.5 ps at SS (`make eco2-port-budgets` at 0cf50e9), as in 1.2 (row G-8; the integration notes give what the parent must provide) |
-| Throughput, latency without contention | at least 3.6 loads per cycle on the strided workload at 100-cycle channel latency, at most 7 cycles each way | 3.85 loads per cycle, request 5 and return 4 cycles (s13, 32b146a) | 3.85 loads per cycle, request 5 and return 4 cycles of the 833 ps clock (e2s1, 55051f3) |
-| Region returns around a clamp change | (release 1.3) none taken in the cycle before or after a change of the clamp register | rests on the channel controllers | held off by the slice; the clamp window check fails on 1.2's RTL and netlist (first at cycle 2575) and passes on 1.3's (runs/g05_eco2.rst) |
-| REVISION (0x07) | (release 1.3) reads 1, 0 before | reads 0 | reads 0x0000_0001 (bench, e2s1) |
-| Outline, utilization | about 1.6:1, die at most 20,100 um2, 53% at the start | die 179.28 x 112.0 um (20,079 um2, 1.60:1), core 174.96 x 107.46 um, 54.0% at r22's placement and 55.8% after the ECO (s13, 32b146a) | 1.0's die, g05's cells and places, 56.6% routed (e2s1, 55051f3) |
-| Pins and bumps | vector unit on the west edge, channels on the east, both rails from bumps at 40 um pitch, VDD_SW only over the region | 1,519 pins (west 575, east 944) as in doc/pin_order.csv, every rail fed at all five row offsets (s13, 32b146a) | 1.0's outline, ports, pin shapes and pin order, 1.0's supply pins and bump map (sign-off's frozen check against g05, e2s1) |
-| Metal-only change | (release 1.3) only M1 to M5 and V1 to V5 may change, no cell added, removed, moved or resized | none | masks M2 to M5 and V1 to V4 changed (`make eco2-xor`), 0 cells added, removed, moved or resized, 111 nets rerouted, 58 of 440 spares used (e2s1, 55051f3) |
-| SLVT share | at most 28% of cells | 0 of 50,363 cells (s13, 32b146a) | 5,642 of 51,823 cells, 10.9%, as g05 (e2s1, 55051f3) |
-| Static drop VDD / VDD_SW / VSS | at most 3% at 1.25 times the workload's power with 1.5 mW per SRAM, the same bar as 2.4% at the workload's power | 0.97 / 1.40 / 1.03% at 1.5 mW per SRAM, worst of five row offsets (`make eco-ir`), and 1.40 / 0.64 / 1.35% in sign-off at the workload's power (s13, 32b146a) | 1.06 / 1.53 / 1.14% at 1.64 mW per SRAM, worst of five row offsets (`make eco2-ir` at 263bd82), and 1.51 / 0.70 / 1.47% in sign-off at the workload's power (e2s1, 55051f3) |
-| Routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, bump straps on M9 (s13, 32b146a) | signals on M2 to M7 as g05, the ECO's wires on M2 to M5 only (e2s1, 55051f3) |
-| Cells | about 48,000 placed | 50,363 standard cells and 12 SRAMs placed, 41,490 synthesized (s13, 32b146a) | 51,823 standard cells (480 of them spares, 58 in use) and 12 SRAMs placed as g05; the patched RTL synthesizes to 42,430 cells for the equivalence checks (e2s1, 55051f3) |
-| SRAMs, scan, MBIST, clamps | twelve 1R1W SRAMs with MBIST, full scan, no always-on output unknown while the region is clamped | 12 SRAMs, `bist_fault` passes on the RTL and both netlists, 16 chains of 42 to 712 flip-flops shift clean, 1,072 clamped nets, clamp simulation clean (s13, 32b146a), also power-aware on the ECO's supply netlist (s15, 52bf432) | 12 SRAMs, `bist_fault` passes on the RTL and both netlists (e2s1), 16 chains of 42 to 703 flip-flops (9,226, the 3 used spare flip-flops among them) shift clean with 77 free spare flip-flops outside them, 1,072 clamped nets, clamp simulation clean, also power-aware (`make eco2-checks` at 263bd82) |
-| Power at the workload | no limit | 45.0 mW, 20.2 mW of it in the SRAMs (s13, 32b146a) | 49.1 mW, 21.6 mW of it in the SRAMs (e2s1, 55051f3) |
+| Target | Specification | 1.1 at 1.1 GHz (r22_eco1) | 1.3 at 1.2 GHz (g05_eco2) | 1.4 at 1.2 GHz (p02) |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 909 ps for 1.1, 833 ps for 1.3 and 1.4, in func and half | 909 ps, all three modes timed at SS, TT and FF (s13, 32b146a) | 833 ps, all three modes at SS, TT and FF (e2s1, 55051f3) | 833 ps, all three modes at SS, TT and FF (s19w, 3751a87) |
+| Setup slack SS / TT / FF, 30 ps uncertainty | at least 0 | func and half +31.0 / +153.0 / +217.2 ps, shift +679.3 / +756.7 / +800.3 ps | func and half +27.9 / +124.6 / +168.3 ps, shift +594.9 / +675.1 / +720.3 ps | func +11.5 / +112.1 / +164.7 ps, half +10.6 / +112.1 / +164.3 ps, shift +594.4 / +676.8 / +721.3 ps |
+| Hold slack SS / TT / FF, 10 ps uncertainty | at least 0 | +30.4 / +17.0 / +8.0 ps in every mode | +12.6 / +10.3 / +8.7 ps in func and half, +12.6 / +10.3 / +7.5 ps in shift | +24.3 / +14.6 / +7.5 ps in every mode |
+| Register port and scan clocks | `reg_clk` at 100 MHz, asynchronous to the core, and scan shift at 100 MHz | crossings listed and bounded, shift timed as above | as in 1.2, with the core-side bounds at 833 ps | as 1.3 (s19w) |
+| Port budgets | west edge 360 ps, east edge 450 ps, register port 4 ns | met; on the views `mem_rsp_data` hold +21.7 ps at SS (`make port-budgets`, 32b146a) | met in sign-off with the specification's BUFx2 drivers; on the views without drivers `mem_rsp_data` hold misses by 10.5 ps at SS (row G-8) | met in sign-off and on the views without drivers, every group: `mem_rsp_data` hold +49.0 ps, `req_addr` hold +20.1 ps, `load_ready` setup +25.4 ps at SS (`make lp-port-budgets`, 3751a87) |
+| Throughput, latency without contention | at least 3.6 loads per cycle on the strided workload at 100-cycle channel latency, at most 7 cycles each way | 3.85 loads per cycle, request 5 and return 4 cycles | 3.85 loads per cycle, request 5 and return 4 cycles | 3.85 loads per cycle, request 5 and return 4 cycles (s19w) |
+| Power at the workload | (release 1.4) at most 45.0 mW | 45.0 mW, 20.2 mW of it in the SRAMs | 49.1 mW, 21.6 mW of it in the SRAMs | 40.3 mW, 21.6 mW of it in the SRAMs; registers 7.4 mW against 1.3's 14.4, clock tree 5.0 mW against 6.3 (s19w, `make lp-power`) |
+| Cell leakage at TT, at SS 100 C | no limit | not measured | 0.082 mW, 0.557 mW (SRAMs' stand-in 1.55 mW on top) | 0.021 mW, 0.195 mW (the power split with each corner's cells) |
+| Region returns around a clamp change | (from 1.3) none taken in the cycle before or after a change of the clamp register | rests on the channel controllers | held off by the slice; the clamp window check fails on 1.2's RTL and netlist and passes on 1.3's | as 1.3; the clamp window check passes on 1.4's RTL and netlist (`make lp-checks`, 1075a45) |
+| REVISION (0x07) | (from 1.3) reads 1 | reads 0 | reads 0x0000_0001 | reads 0x0000_0001 (bench) |
+| Outline, utilization | about 1.6:1, die at most 20,100 um2, 53% at the start | die 179.28 x 112.0 um (20,079 um2, 1.60:1), 54.0% at r22's placement and 55.8% after the ECO | 1.0's die, g05's cells, 56.6% routed | 1.0's die, ports, pin shapes and pin order (sign-off's frozen check), 53.8% at placement and 57.5% routed |
+| Pins and bumps | vector unit on the west edge, channels on the east, both rails from bumps at 40 um pitch, VDD_SW only over the region | 1,519 pins (west 575, east 944) as in doc/pin_order.csv, every rail fed at all five row offsets | 1.0's outline, ports, pin shapes, pin order, supply pins and bump map | as 1.3 |
+| SLVT share | at most 28% of cells | 0 of 50,363 cells | 5,642 of 51,823 cells, 10.9% | 492 of 53,350 cells, 0.9%, after the threshold recovery (`make lp-checks`) |
+| Static drop VDD / VDD_SW / VSS | at most 3% at 1.25 times the workload's power with 1.5 mW per SRAM, the same bar as 2.4% at the workload's power | 0.97 / 1.40 / 1.03% at 1.5 mW per SRAM (`make eco-ir`), 1.40 / 0.64 / 1.35% in sign-off | 1.06 / 1.53 / 1.14% at 1.64 mW per SRAM (`make eco2-ir`), 1.51 / 0.70 / 1.47% in sign-off | 1.05 / 1.45 / 1.07% at 1.64 mW per SRAM (`make lp-ir`), 1.48 / 0.40 / 1.45% in sign-off (s19w) |
+| Routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, bump straps on M9 | as 1.2, the ECO's wires on M2 to M5 only | signals on M2 to M7, bump straps on M9 |
+| Cells | about 48,000 placed | 50,363 standard cells and 12 SRAMs placed, 41,490 synthesized | 51,823 standard cells (480 spares, 58 in use) and 12 SRAMs placed | 53,362 standard cells (496 spares with their tie cells) and 12 SRAMs placed, 40,935 synthesized; 1,198 clock and 5,658 hold buffers against g05's 551 and 3,156 |
+| SRAMs, scan, MBIST, clamps | twelve 1R1W SRAMs with MBIST, full scan, no always-on output unknown while the region is clamped | 12 SRAMs, `bist_fault` passes on the RTL and both netlists, 16 chains shift clean, 1,072 clamped nets, clamp simulation clean, also power-aware | as 1.1, with 16 chains of 42 to 703 flip-flops (9,226) | as 1.3, with 16 chains of 42 to 702 flip-flops (9,226) through the 180 clock gates, 1,072 clamped nets, clamp and power-aware clamp simulations clean (`make lp-checks`) |
 
 Paths through the register files rest on their typical-only timing view with a 10% derate, and
 their power on the kit's stand-in Liberty figures, so those figures are estimates.
 
 ## Status
 
-All four configurations are signed off from one clean clone. Run s18, `make signoff` in a clean
-clone of commit 1071643, gave SIGNOFF PASS on `shimmy_ilv` (29 checks), `shimmy_ilv_eco1`,
-`shimmy_ilv_1200` and `shimmy_ilv_1200_eco2` (30 each), with every own check (the clamp window
-check and its expected failures on 1.2 among them), ECO 2's XOR and both drop analyses passing on
-each, in 159 minutes with four lanes of four threads (runs/s18_signoff_1300.rst). Its four final
-DEFs are byte for byte those of releases 1.0 to 1.3. The release run s18r (`--release` on
-`shimmy_ilv_1200_eco2` in the same clone and layout, nothing pending) gave SIGNOFF PASS with 30
-checks, the record included.
-
-Release 1.3 (`shimmy_ilv_1200_eco2`, g05_eco2) had first passed in the working tree (e2s1, 29
-checks, at 55051f3), with thirteen DRC draws covering every window of ECO 2's wiring
-(runs/g05_eco2.rst, runs/drc_draws.rst). The release run e2s2 (`--release` in the working tree at
-commit e64787d, nothing pending) gave SIGNOFF PASS with 30 checks, the record included.
+Release 1.4 passed a whole sign-off in the working tree: s19r, `signoff run
+signoff/shimmy_ilv_1200_lp.toml --record` on p02 at commit 1075a45, gave `SIGNOFF PASS
+shimmy_ilv_1200_lp: 29 passed` and wrote its figures to runs/signoff.csv. s19w, the same run
+without `--record`, had passed every check but the record, for want of those rows. Every own check, both drops, the port budgets on the views
+and the equivalence of 1.4's synthesized netlist with 1.3's RTL passed
+(runs/p02_vt_recovery.rst). An independent review of the power plan found the faults in rows P-1
+to P-7 of the review table, and the first own checks the one in L-1. Releases 1.1 and 1.3 were
+last signed off from a clean clone in run s18 (runs/s18_signoff_1300.rst), and their layouts and
+those of 1.0 and 1.2 rebuild byte for byte at this commit (runs/release_defs.sha256). One `make
+signoff` from a clean clone that signs off 1.1, 1.3 and 1.4 together has not yet run.
 
 Open (doc/releases.rst and the known limits in doc/integration.rst give the details):
-- The hand-off views of 1.2 and 1.3, timed without drivers at the ports, miss the hold of `mem_rsp_data` by 10.6 and 10.5 ps at SS (review row G-8); sign-off with the specification's drivers meets it, and the integration notes give what the parent must provide.
+- The hand-off views of 1.2 and 1.3, timed without drivers at the ports, miss the hold of `mem_rsp_data` by 10.6 and 10.5 ps at SS (review row G-8); 1.4 meets it.
+- 1.4's clock tree takes each gate as a sink, with 1,198 clock buffers and 5,658 hold buffers against g05's 551 and 3,156 (row P-2); hanging the gates at leaf level is left for a later layout.
+- Sign-off's rtl check on 1.4 judged 4,040 of 30,108 compare points, the gated request queue registers, by 20,000 random cycles rather than a proof; the project's own equivalence check proves the final netlist equal to the RTL.
 - The register files are the kit's stand-ins, and the hand-off GDS holds only their abstract.
 - The layouts of 1.0 and 1.1 have no spare cells, so no metal-only ECO is possible on them.
-- Releases 1.0 to 1.2 rest on the channel rule for the clamp timing; 1.3 enforces it.
+- Releases 1.0 to 1.2 rest on the channel rule for the clamp timing; 1.3 and 1.4 enforce it.
 - An unowed return whose slot was reused first cannot be told from a live one.
-- Three mutants of two further draws survive (rows T-11 and T-12 of the review table).
-- No ATPG was run, and `test_mode` high outside scan shift is not tested.
-- DRC of two stacked slices was judged only near the seam, and the draws of 1.0 to 1.2 cover an unknown share of the die (runs/drc_draws.rst); 1.3's draws checked every window that holds ECO 2's wiring.
+- One mutant of the third draw survives, bank 6's read flag kept through a reset, which shows only on channel 6's data while its valid is low (row T-15).
+- No ATPG was run.
+- DRC of two stacked slices was judged only near the seam, and the draws of 1.0 to 1.2 cover an unknown share of the die (runs/drc_draws.rst).
 
 ## Building and testing
 
@@ -87,7 +86,7 @@ every tool is on the path, and then runs the test command `make ci`.
 
 | Target | What it does |
 |---|---|
-| `make ci` | the testbench with mutants and coverage, the benches of ECO 1, the grade at 1.2 GHz and ECO 2 (lock, design and bench on each configuration), and the grade's flow (signoff/shimmy_ilv_1200.toml) through global placement with the scan chains stitched and the spares placed, its early sign-off checks, its floorplan, scan, pin order and equivalence checks, and their bad inputs |
+| `make ci` | the testbench with mutants and coverage, the benches of ECO 1, the grade at 1.2 GHz, ECO 2, ECO 2 with 1.4's new cases and 1.4 (lock, design and bench on each configuration), and the low-power layout's flow (signoff/shimmy_ilv_1200_lp.toml) through global placement with the scan chains stitched and the spares placed, its early sign-off checks, its floorplan, scan, pin order and equivalence checks, and their bad inputs |
 | `make bench`, `mutants`, `coverage`, `model` | the testbench on the RTL under `signoff`, and the Murphi models of the ordering rules outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stage by stage into build/flow/RUN |
 | `make early`, `checks`, `ir`, `check-cases` | the early sign-off checks, the project's own checks, the drop at the bumps, and every own check's bad inputs |
@@ -95,18 +94,18 @@ every tool is on the path, and then runs the test command `make ci`.
 | `make eco`, `eco-bench`, `eco-views`, `eco-checks`, `eco-ir` | ECO 1 on r22's routed database, with its bench, views, own checks and drop |
 | `make grade`, `grade-bench`, `grade-place`, `grade-views`, `grade-checks`, `grade-ir`, `grade-port-budgets`, `grade-picture` | the 1.2 GHz grade (run g05 in build/flow/g05, results in build/grade_1200), its bench, placement, views with the spare list, own checks, drop at 1.64 mW per SRAM, port budgets and picture |
 | `make eco2`, `eco2-bench`, `eco2-views`, `eco2-checks`, `eco2-xor`, `eco2-ir`, `eco2-paths`, `eco2-port-budgets`, `eco2-picture` | ECO 2 on g05's routed database (run g05_eco2, results in build/eco2), its bench, views with the changed masks, scan chain list and used spares, own checks with the clamp window check, the layer XOR against g05, the drop, its own paths' slack, the port budgets on its views and the picture |
-| `make signoff`, `release` | the block's layout and views, then the block and ECO 1 side by side with a third lane that builds the grade's layout and splits into the grade and ECO 2 (four threads each, a log each in build/signoff_logs), each with its sign-off, own checks and drop, failing if any step failed; and sign-off with the release bars on all four configurations |
+| `make lp`, `lp-bench`, `lp-place`, `lp-views`, `lp-checks`, `lp-ir`, `lp-port-budgets`, `lp-equivalence-1300`, `lp-power`, `lp-picture`, `eco2-cases` | the low-power layout of release 1.4 (run p02 in build/flow/p02, results in build/lp_1200), its bench, placement, views, own checks with the clamp window check, drop, port budgets on its views, the equivalence of its synthesized netlist with 1.3's RTL, the power split by group, unit and register group, and the picture; and 1.3's RTL with 1.4's new testbench cases |
+| `make signoff`, `release` | the block's layout and views, then three lanes side by side (four threads each, a log each in build/signoff_logs): ECO 1, the grade's layout followed by ECO 2, and the low-power layout, each with its sign-off, own checks and drop; the final DEFs of all five layouts are compared with runs/release_defs.sha256, and the target fails if any step failed. `release` runs sign-off with the release bars on 1.1, 1.3 and 1.4 |
 | `make port-budgets`, `worst-paths`, `eco-picture` | each port group's slack on the views, the worst paths for the run records, and the layout picture |
 
 `make help` lists the main targets, and tools/tools.mk and scripts/checks.mk hold the rest. A
-whole sign-off run takes 50 to 60 minutes alone, most of it the timing exception audit (91 to 103
-minutes each in s18, four side by side), and `make signoff` with all four lanes took 159
-minutes in s18 (three lanes took 183 minutes in s16).
+whole sign-off run takes 50 to 100 minutes, most of it the timing exception audit, and `make
+signoff` with four lanes took 159 minutes in s18.
 
 The grade's bench reads ECO 1's patched sources with the clock at 833 ps in its own design
-description, and ECO 2's adds eco/eco2's patches, so CI runs them beside ECO 1's. CI rehearsals
-(`.ci/run` in clean clones at four threads) passed all 8 steps in 17.3 minutes at b51a39e and in
-15.1 minutes at f29248f.
+description, ECO 2's adds eco/eco2's patches, and 1.4's adds lp/rtl.patch and lp/tb.patch, so CI
+runs them beside ECO 1's. The CI rehearsal ci20 (`.ci/run` with an empty HOME in a clean clone of
+commit 20ca285 at four threads) passed all 10 steps in 7.8 minutes.
 
 The project needs the machine's `signoff` command, the open flow scripts with their ASAP7 platform,
 synthesis, the router, the simulator, the equivalence checker, the open timer, netlist reader and
