@@ -24,7 +24,9 @@ help:
 	@echo "make eco        the functional ECO (eco/*.patch) on the routed layout, to GDS"
 	@echo "make eco-bench  testbench on the ECO's patched copy (lock, design, bench)"
 	@echo "make grade      the 1.2 GHz grade to GDS (grade-bench, grade-place, grade-views, grade-checks, grade-ir)"
-	@echo "make signoff    the block, its ECO and the 1.2 GHz grade: flow to GDS, views, a full sign-off run, own checks and the drop"
+	@echo "make eco2       ECO 2 on the grade's routed layout, to GDS (eco2-bench, eco2-views, eco2-checks, eco2-ir)"
+	@echo "make lp         the low-power layout of release 1.4 to GDS (lp-bench, lp-views, lp-checks, lp-ir, lp-power)"
+	@echo "make signoff    every layout, then sign-off, own checks and the drop of releases 1.1, 1.3 and 1.4"
 
 # Testbench and its quality
 bench:

@@ -10,7 +10,7 @@ T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
 of release 1.0. G-1 to G-9 are the faults that the 1.2 GHz grade's new layout met, in its
-scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts, and V-7 from a CI rehearsal. T-13 to T-15 are the testbench cases added for release 1.4, P-1 to P-7 come from an independent review of its power plan, and L-1 from its first own checks. Each row gives the failing case, the fix now in the design
+scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts, and V-7 from a CI rehearsal. T-13 to T-15 are the testbench cases added for release 1.4, P-1 to P-7 come from an independent review of its power plan, which ran beside its first layout p01 rather than before it, and L-1 from its first own checks. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
 
