@@ -1027,3 +1027,23 @@ checks and drop on the ECO's files.
        layouts). A clamp where neither or both pins qualify fails the check.
      - ``make lp-checks`` on p02; the same scripts find every data pin on A
        in r22, r22_eco1 and g05_eco2.
+   * - L-2
+     - ``make check-cases`` on p02 found two faults in the bad inputs. The
+       clamp cases (``bad_clamp_open_gate``, ``bad_clamp_power_open_enable``,
+       ``bad_clamp_power_region_rail``) matched the clamp ``u_and[4]`` only as
+       an AND2x2, and repair had sized it up to AND2x4 on p02, so they planted
+       nothing and the clamp simulation passed on them. The clamp register
+       case (``bad_clamp_multicycle``, a sequencer that switches without
+       waiting for the drain) still fails the check, with 599 errors, but its
+       first error since ECO 2 is wrong load data at cycle 713 and not the
+       region in use at a change of the clamp register, which the case
+       expects. 1.3's RTL gives the same first error, so the change came with
+       ECO 2's hold-off and not with the clock gating.
+     - minor
+     - The clamp cases match any drive strength of the clamp. The clamp
+       register case stays as it is and is listed as a miss on 1.3 and 1.4.
+     - ``make check-cases`` with the low-power layout's settings on p02: the
+       clamp register case fails its expectation as described, and the other
+       cases of the target, run after it, all fail as they must (the clamp
+       simulation with 136 of 136 samples unknown, both power-aware cases,
+       the UPF, scan shift, boundary, netlist, cells and clock skew cases).
