@@ -535,12 +535,18 @@ RTL (``make eco2-cases``).
 Sign-off runs
 -------------
 
-- s19w, the whole sign-off of p02 in the working tree, started at commit 3751a87:
-  see runs/p02_vt_recovery.rst.
-- s19r, the same with ``--record`` at commit 1075a45, whose figures are 1.4's rows in
-  runs/signoff.csv.
+- s19w, the whole sign-off of p02 in the working tree, started at commit 3751a87: every check
+  passed but the record, for want of rows (runs/p02_vt_recovery.rst).
+- s19r, the same with ``--record`` at commit 1075a45: ``SIGNOFF PASS shimmy_ilv_1200_lp: 29
+  passed``; its figures are 1.4's rows in runs/signoff.csv.
 - ``make lp-checks``, ``lp-ir`` (both SRAM powers), ``lp-port-budgets``, ``lp-equivalence-1300``
   and ``lp-power`` on p02 at commit 1075a45 and later, all passed.
+- s19, one ``make signoff`` in a clean clone of commit 9301590 (``SIGNOFF_THREADS=6
+  LANE_THREADS=4``): SIGNOFF PASS on shimmy_ilv_eco1, shimmy_ilv_1200_eco2 and
+  shimmy_ilv_1200_lp, 30 checks each with the record, every own check and both drops on each,
+  in 74 minutes (``make signoff: 0 steps failed``). The five final DEFs equal releases 1.0 to
+  1.4 byte for byte; 1.0 and 1.2 were not signed off again (last in s18)
+  (runs/s19_signoff_1400.rst).
 
 Figures
 -------

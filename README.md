@@ -27,7 +27,8 @@ s13 at commit 32b146a, which s15, s16 and s18 printed again. Release 1.3 is the 
 g05 with ECO 2 (layout g05_eco2); its figures come from run e2s1 at commit 55051f3 and the runs
 in runs/g05_eco2.rst, and s18 printed them again. Release 1.4 is the low-power layout p02; its
 figures come from s19w, a whole sign-off of p02 in the working tree started at commit 3751a87,
-and from the own checks, views and drop at commit 1075a45 (runs/p02_vt_recovery.rst). Releases
+and from the own checks, views and drop at commit 1075a45 (runs/p02_vt_recovery.rst); s19, one
+`make signoff` in a clean clone of commit 9301590, printed them again. Releases
 1.0 (r22) and 1.2 (g05) stay buildable from the same checkout, and their figures are in
 doc/releases.rst.
 
@@ -56,16 +57,16 @@ their power on the kit's stand-in Liberty figures, so those figures are estimate
 
 ## Status
 
-Release 1.4 passed a whole sign-off in the working tree: s19r, `signoff run
-signoff/shimmy_ilv_1200_lp.toml --record` on p02 at commit 1075a45, gave `SIGNOFF PASS
-shimmy_ilv_1200_lp: 29 passed` and wrote its figures to runs/signoff.csv. s19w, the same run
-without `--record`, had passed every check but the record, for want of those rows. Every own check, both drops, the port budgets on the views
-and the equivalence of 1.4's synthesized netlist with 1.3's RTL passed
-(runs/p02_vt_recovery.rst). An independent review of the power plan found the faults in rows P-1
-to P-7 of the review table, and the first own checks the one in L-1. Releases 1.1 and 1.3 were
-last signed off from a clean clone in run s18 (runs/s18_signoff_1300.rst), and their layouts and
-those of 1.0 and 1.2 rebuild byte for byte at this commit (runs/release_defs.sha256). One `make
-signoff` from a clean clone that signs off 1.1, 1.3 and 1.4 together has not yet run.
+All three current releases are signed off from one clean clone. Run s19, `make signoff` in a
+clean clone of commit 9301590, gave SIGNOFF PASS on `shimmy_ilv_eco1` (1.1),
+`shimmy_ilv_1200_eco2` (1.3) and `shimmy_ilv_1200_lp` (1.4), 30 checks each with the record,
+with every own check, both drop analyses, 1.4's port budgets on its views and the equivalence of
+1.4's synthesized netlist with 1.3's RTL passing, in 74 minutes with three lanes of four threads
+(runs/s19_signoff_1400.rst). It rebuilt all five layouts, and their final DEFs equal releases 1.0
+to 1.4 byte for byte (runs/release_defs.sha256); 1.0 and 1.2 were not signed off again in that
+run (last in s18). Release 1.4 had first passed in the working tree (s19r, with `--record`, at
+commit 1075a45). An independent review of its power plan, run beside the first layout, found the
+faults in rows P-1 to P-7 of the review table, and its own checks those in L-1 and L-2.
 
 Open (doc/releases.rst and the known limits in doc/integration.rst give the details):
 - The hand-off views of 1.2 and 1.3, timed without drivers at the ports, miss the hold of `mem_rsp_data` by 10.6 and 10.5 ps at SS (review row G-8); 1.4 meets it.
@@ -76,6 +77,7 @@ Open (doc/releases.rst and the known limits in doc/integration.rst give the deta
 - Releases 1.0 to 1.2 rest on the channel rule for the clamp timing; 1.3 and 1.4 enforce it.
 - An unowed return whose slot was reused first cannot be told from a live one.
 - One mutant of the third draw survives, bank 6's read flag kept through a reset, which shows only on channel 6's data while its valid is low (row T-15).
+- The bad input of the clamp register check (`bad_clamp_multicycle`) still fails the check on 1.3's and 1.4's RTL, but no longer with the message that `make check-cases` expects, so that target stops there on those releases (row L-2).
 - No ATPG was run.
 - DRC of two stacked slices was judged only near the seam, and the draws of 1.0 to 1.2 cover an unknown share of the die (runs/drc_draws.rst).
 
