@@ -770,7 +770,9 @@ checks and drop on the ECO's files.
        register with all three corners loaded, as sign-off does, moved the
        figure by 1 ps only. The integration notes state the figure.
      - ``make grade-port-budgets`` on g05's views: FAIL, ``mem_rsp_data``
-       hold -10.6 ps, every other group met.
+       hold -10.6 ps, every other group met. Release 1.4, a new layout, meets
+       it by design (P-4): ``make lp-port-budgets`` on p02's views, +49.0 ps
+       (s19). It stays open on 1.2 and 1.3.
    * - G-9
      - Three bad inputs assumed the block: the clamp multicycle case swapped
        the block's ``rtl/ilv_csr.v`` by name, so on a patched copy it
