@@ -106,8 +106,9 @@ signoff` with four lanes took 159 minutes in s18.
 
 The grade's bench reads ECO 1's patched sources with the clock at 833 ps in its own design
 description, ECO 2's adds eco/eco2's patches, and 1.4's adds lp/rtl.patch and lp/tb.patch, so CI
-runs them beside ECO 1's. The CI rehearsal ci20 (`.ci/run` with an empty HOME in a clean clone of
-commit 20ca285 at four threads) passed all 10 steps in 7.8 minutes.
+runs them beside ECO 1's. CI rehearsals (`.ci/run` with an empty HOME in clean clones at four threads)
+passed all 10 steps in 7.8 minutes at commit 20ca285 (ci20) and in 7.7 minutes at 884a783
+(ci21).
 
 The project needs the machine's `signoff` command, the open flow scripts with their ASAP7 platform,
 synthesis, the router, the simulator, the equivalence checker, the open timer, netlist reader and
