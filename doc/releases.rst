@@ -547,6 +547,9 @@ Sign-off runs
   in 74 minutes (``make signoff: 0 steps failed``). The five final DEFs equal releases 1.0 to
   1.4 byte for byte; 1.0 and 1.2 were not signed off again (last in s18)
   (runs/s19_signoff_1400.rst).
+- s19rel, ``--release`` on p02 in the working tree at commit f2687a7, nothing pending:
+  ``SIGNOFF PASS shimmy_ilv_1200_lp: 30 passed``, the record among them (22 of 22), in 85
+  minutes beside s19.
 
 Figures
 -------

@@ -91,5 +91,19 @@ hold check on the views, as in earlier releases, since they cross to the core as
 The power split of the lane read 40.310 mW, with the registers at 7.359 mW (clock pins 5.667),
 the clock tree at 4.982 mW and the SRAMs at 21.644 mW, as on p02 in the working tree.
 
-Not run in s19: ``make check-cases`` (run on p02 in the working tree, runs/p02_vt_recovery.rst
-and review row L-2) and the release bars, run separately (runs/p02_vt_recovery.rst).
+s19rel: release run of 1.4
+--------------------------
+
+``signoff run signoff/shimmy_ilv_1200_lp.toml -j 3 --release`` in the working tree at commit
+f2687a7, on p02 (the same DEF as s19's), with nothing pending (the locked wildcard row printed
+that it covers nothing by itself), from 18:55 to 20:20 beside s19:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 125 s
+   PASS  exceptions   3 of 3 items passed, 4277 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS shimmy_ilv_1200_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run in s19: ``make check-cases`` (run on p02 in the working tree, review row L-2).

@@ -65,7 +65,8 @@ with every own check, both drop analyses, 1.4's port budgets on its views and th
 (runs/s19_signoff_1400.rst). It rebuilt all five layouts, and their final DEFs equal releases 1.0
 to 1.4 byte for byte (runs/release_defs.sha256); 1.0 and 1.2 were not signed off again in that
 run (last in s18). Release 1.4 had first passed in the working tree (s19r, with `--record`, at
-commit 1075a45). An independent review of its power plan, run beside the first layout, found the
+commit 1075a45), and its release run s19rel (`--release` on p02 at commit f2687a7, nothing
+pending) gave SIGNOFF PASS with 30 checks, the record among them. An independent review of its power plan, run beside the first layout, found the
 faults in rows P-1 to P-7 of the review table, and its own checks those in L-1 and L-2.
 
 Open (doc/releases.rst and the known limits in doc/integration.rst give the details):
