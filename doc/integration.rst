@@ -28,12 +28,17 @@ What the chip provides
        and bumps below. The block's IR-drop limit is its own share, and the
        drop in the chip's grid above it adds to it.
    * - ``clk``
-     - 1.1 GHz (909 ps) in functional use, 100 MHz in scan shift.
+     - 1.1 GHz (909 ps) in functional use, 100 MHz in scan shift. It may
+       stop between edges at any time. The slice holds its state and
+       resumes where it stopped, and a register access waits for it.
    * - ``reg_clk``
      - 100 MHz, with no phase relation to ``clk``. It may run at any time.
+       It may also stay stopped from power-up with ``reg_rst_n`` asserted.
+       The core then runs in four-bank mode and takes no register access.
        In scan test it shifts chain 15.
    * - Resets
-     - ``rst_n`` and ``reg_rst_n`` may assert at any time. ``clk`` must run
+     - ``rst_n`` and ``reg_rst_n`` may assert at any time. Once low,
+       ``rst_n`` stays low for at least one ``clk`` period. ``clk`` must run
        for at least four edges after ``rst_n`` rises, and ``reg_clk`` for
        four after ``reg_rst_n`` rises, for the logic to leave reset. While a
        clock is stopped, its ports are already closed by the reset but the
@@ -144,7 +149,10 @@ load with the same tag. The parties around it therefore reset together.
    * - Register master
      - Not reset. An access cut off by the core reset is performed once,
        after the reset, with a longer acknowledge time. A write of eight
-       banks cut off that way switches again. After any other core reset
+       banks cut off that way switches again. An access acknowledged within
+       two ``reg_clk`` cycles and one ``clk`` cycle after ``rst_n`` falls
+       may instead have run before the reset and been undone by it, so the
+       master reads STATUS after a core reset. After any other core reset
        the slice is in four-bank mode, so software that wants eight banks
        writes CTRL again.
 
@@ -267,7 +275,9 @@ A write that changes CTRL runs a fixed sequence in the core. The slice stops
 taking requests, waits three cycles for a request taken just before that to
 reach its lane, and then waits until every request lane is empty and every
 reorder buffer has delivered its loads. The table counts ``clk`` edges from
-the edge *n* at which that drain is seen complete.
+the edge *n* at which that drain is seen complete. *C* and *O* are the edges
+at which the clamps close and open, as in the interface specification, Mode
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +295,8 @@ the edge *n* at which that drain is seen complete.
        (from 1.3, one edge after the clamps close)
      - First of 16 edges that the region sees in reset
    * - *n* + 2
-     - Requests taken again, acknowledge raised (from 1.3, two edges after
-       the clamps close)
+     - Core accepts again and raises its acknowledge (from 1.3, two edges
+       after the clamps close). The first request is taken at *C* + 4
      -
    * - *n* + 16
      -
@@ -294,7 +304,8 @@ the edge *n* at which that drain is seen complete.
        this edge
    * - *n* + 17
      -
-     - Requests taken again, acknowledge raised
+     - Core accepts again and raises its acknowledge. The first request is
+       taken at *O* + 3
 
 The credits of banks 4 to 7 are held full while the region is in reset. The
 acknowledge then crosses into the ``reg_clk`` domain through a two-flop

@@ -13,10 +13,11 @@ Ports
 =====
 
 Multi-lane buses are packed with lane or channel 0 in the low bits, so lane
-*l* of ``req_addr`` is ``req_addr[48*l +: 48]``. Reset values hold while the
-reset of the port's clock domain is asserted and until the port's logic has
-left reset. "Clamped" means 0 whenever the clamps are closed, which includes
-the state after a core reset.
+*l* of ``req_addr`` is ``req_addr[48*l +: 48]``. Valids, readies and
+``reg_ack`` take their reset values as soon as their reset asserts, and the
+other outputs at the first edge of their clock in reset. All hold them until
+the port's logic has left reset. "Clamped" means 0 whenever the clamps are
+closed, which includes the state after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +313,15 @@ Throughput
 ----------
 
 In eight-bank mode the slice sustains four loads per cycle on strides that the
-hash spreads over all banks. The measure is the strided workload. Each lane
-streams loads at one stride from a base of its own (the bench uses strides 1,
-3, 5, 7, 9 and 13, changing them between segments of the stream), every
-channel returns each request 100 cycles after taking it, and ``load_ready``
-is always high. Loads per cycle is the number of loads delivered over all
-lanes, divided by the cycles of a window that starts after the pipeline has
-filled. The specification's minimum is 3.6.
+hash spreads over all banks. The measure is the strided workload. The bench
+uses strides 1, 3, 5, 7, 9 and 13, numbered 0 to 5 in that order. Lane *l*
+starts at a random base, and its stream is six segments of 360 loads, segment
+*s* at stride (*l* + *s*) mod 6 of that list and starting 0x1_0000 above the
+previous one. Every channel returns each request 100 cycles after taking it,
+and ``load_ready`` is always high. Loads per cycle is the number of loads
+delivered over all lanes, divided by the cycles of a window that starts after
+the pipeline has filled. The window is 1,600 cycles from cycle 300. The
+specification's minimum is 3.6.
 
 Back-pressure
 -------------
@@ -406,15 +409,15 @@ them and to read-only registers are ignored, and bits not listed read 0.
      - STATUS
      - RO
      - [0] EIGHT_BANKS, [1] CLAMPS_CLOSED, [2] REGION_CLOCK_ON,
-       [3] BIST_DONE, [4] IDLE (no request in the lanes and no load
-       outstanding). Reads 0x12 after a core reset with no traffic.
+       [3] BIST_DONE, [4] IDLE (no request in the lanes and every accepted
+       load delivered). Reads 0x12 after a core reset with no traffic.
    * - 0x03
      - BIST_PASS
      - RO
      - [7:0] bank queue SRAMs 0 to 7, [11:8] reorder buffer SRAMs of lanes 0
        to 3. A bit is 1 only after a clean run of that SRAM, and 0 after a
        core reset, after a failing run, and for banks 4 to 7 whenever the
-       region is off.
+       region is off and after it wakes, until their next clean run.
    * - 0x04
      - DROPPED
      - RO, write clears
@@ -544,8 +547,9 @@ Where requests meet
        core is idle, and acknowledges it after that.
    * - Requests while a mode change or BIST run is in progress
      - Not taken (``req_ready`` low) from shortly after the access reaches
-       the core until the acknowledge. Loads already accepted complete
-       normally.
+       the core until two edges after the core's acknowledge (*C* + 4 of a
+       close, *O* + 3 of an open), a few ``reg_clk`` cycles before
+       ``reg_ack``. Loads already accepted complete normally.
    * - A clearing write to DROPPED in a cycle with drops
      - The drops of that cycle are counted after the clear.
    * - Several lanes drop returns in one cycle (DROP_TAG, release 1.1)
@@ -582,10 +586,13 @@ Each reset alone
      - Core registers at reset: four-bank mode, clamps closed, region clock
        off, region in reset, BIST_DONE 0, BIST_PASS 0, DROPPED 0, slots
        restart at 0. The channel controllers and the vector unit must have
-       been reset with ``rst_n``. An access that the register port had
-       forwarded and not yet acknowledged is withdrawn and sent again, so it
-       executes once after the reset. An access already acknowledged is not
-       repeated.
+       been reset with ``rst_n``. An access that the core had not yet
+       acknowledged when ``rst_n`` fell is withdrawn and sent again, so it
+       executes once after the reset. An access whose ``reg_ack`` rises
+       more than two ``reg_clk`` cycles and one ``clk`` cycle after
+       ``rst_n`` falls has run after the reset. One acknowledged sooner may
+       have run before the reset and been undone by it, so after a core
+       reset the master reads STATUS.
    * - ``reg_rst_n`` alone, in traffic
      - ``reg_ack`` is low. Loads continue. The mode, the clamps, BIST and
        every register keep their state, and a switch that the core has

@@ -272,8 +272,7 @@ them is a bench test.
    * - An access cut off by a core reset is sent again and performed from
        the reset state.
      - A write of four-bank mode is then acknowledged at once, and a write of
-       eight-bank mode switches again, so the mode always matches the last
-       acknowledged write.
+       eight-bank mode switches again.
 
 One case is a limit of the slice and is not fixed. A return for a tag that is
 not outstanding is dropped only if it reaches the reorder buffer while its
