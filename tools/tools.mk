@@ -533,3 +533,49 @@ eco2-route: $(ECO2_RUN_DIR)/results/5_route.odb
 
 eco2-keys:
 endif
+
+# ECO 3: a functional ECO on the second low-power layout's routed database q05, as ECO 1's. The
+# patched copy (build/eco3/src, made by the Makefile) is synthesized in the ECO run's folder with
+# q05's settings, and flow/functional_eco.tcl brings the changed cones into q05's final database.
+# The new flip-flops go on reg_clk's tree and chain. The flow's final stage then runs in the ECO
+# run's folder without threshold recovery, which q05 has had, so that no start cell changes.
+ECO3_BASE := q05
+ECO3_RUN := $(ECO3_BASE)_eco3
+ECO3_BASE_DIR := $(PROJECT_DIR)/build/flow/$(ECO3_BASE)
+ECO3_RUN_DIR := $(PROJECT_DIR)/build/flow/$(ECO3_RUN)
+ECO3_HOLD_MARGIN ?= 15
+ECO3_INPUTS := eco/eco3/changed_registers.txt scripts/eco_cones.py scripts/register_names.tcl flow/functional_eco.tcl \
+	flow/supply.tcl $(PROJECT_DIR)/constraints/lp2_1200/flow.sdc constraints/clocks.sdc
+ECO3_TOOL_SETTINGS := ECO_NAME=eco3 ECO_CLOCK=reg_clk ECO_VT='RVT LVT SLVT'
+
+# The ECO run's own make calls (RUN=$(ECO3_RUN)) take its routed database as made
+ifneq ($(RUN),$(ECO3_RUN))
+.PHONY: eco3-route eco3-keys
+$(ECO3_RUN_DIR)/keys/eco3.key: $(ECO3_RUN_DIR)/synth/shimmy_ilv.v $(ECO3_BASE_DIR)/results/6_final.def eco3-keys
+	@mkdir -p $(ECO3_RUN_DIR)/keys
+	$(call write_key,$(ECO3_RUN_DIR)/synth/shimmy_ilv.v $(ECO3_BASE_DIR)/results/6_final.odb $(ECO3_INPUTS),$(ECO3_HOLD_MARGIN) $(ECO3_TOOL_SETTINGS) $(shell $(LAYPNR) -version))
+
+$(ECO3_RUN_DIR)/results/5_route.odb: $(ECO3_RUN_DIR)/keys/eco3.key
+	rm -rf $(ECO3_RUN_DIR)/results $(ECO3_RUN_DIR)/logs $(ECO3_RUN_DIR)/reports $(ECO3_RUN_DIR)/objects $(ECO3_RUN_DIR)/eco3
+	mkdir -p $(ECO3_RUN_DIR)/results $(ECO3_RUN_DIR)/logs $(ECO3_RUN_DIR)/reports $(ECO3_RUN_DIR)/objects $(ECO3_RUN_DIR)/eco3
+	cp $(ECO3_BASE_DIR)/objects/fakeregfile_128x64.lef $(ECO3_RUN_DIR)/objects/
+	cp $(ECO3_BASE_DIR)/results/5_route.sdc $(ECO3_RUN_DIR)/results/5_route.sdc
+	tclsh scripts/register_names.tcl $(ECO3_BASE_DIR)/synth/shimmy_ilv.v > $(ECO3_RUN_DIR)/eco3/layout_registers.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $(ECO3_BASE_DIR)/results/6_final.def | tr -d '\\' \
+		> $(ECO3_RUN_DIR)/eco3/layout_cells.txt
+	python3 scripts/eco_cones.py $(ECO3_RUN_DIR)/synth/shimmy_ilv.v eco/eco3/changed_registers.txt \
+		$(ECO3_RUN_DIR)/eco3/layout_registers.txt $(ECO3_RUN_DIR)/eco3/patch.tcl --summary $(ECO3_RUN_DIR)/eco3/cones.txt \
+		--layout-cells $(ECO3_RUN_DIR)/eco3/layout_cells.txt
+	DB_IN=$(ECO3_BASE_DIR)/results/6_final.odb DB_OUT=$@.tmp ECO_PATCH=$(ECO3_RUN_DIR)/eco3/patch.tcl \
+	ECO_SDC=$(PROJECT_DIR)/constraints/lp2_1200/flow.sdc REPORTS_DIR=$(ECO3_RUN_DIR)/reports \
+	SUMMARY_OUT=$(ECO3_RUN_DIR)/eco3/summary.txt HOLD_MARGIN=$(ECO3_HOLD_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(ECO_SETTINGS) FILL_CELLS="$(ECO_FILL_CELLS)" $(ECO3_TOOL_SETTINGS) \
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/functional_eco.tcl > $(ECO3_RUN_DIR)/logs/5_eco.log 2>&1 \
+		|| { tail -20 $(ECO3_RUN_DIR)/logs/5_eco.log; exit 1; }
+	mv $@.tmp $@
+	@grep -v '^  ' $(ECO3_RUN_DIR)/eco3/summary.txt
+
+eco3-route: $(ECO3_RUN_DIR)/results/5_route.odb
+
+eco3-keys:
+endif
