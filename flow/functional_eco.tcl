@@ -4,18 +4,22 @@
 # patched RTL adds or changes, as synthesized from it. This script copies those cones into the
 # routed database, hangs the changed registers on them, sweeps the logic that nothing reads any
 # more, and places only the new cells with every other cell held. New flip-flops are scan
-# flip-flops on the nearest ungated leaf of clk's tree, stitched into the always-on chain whose
-# flip-flop is nearest. Hold on the new paths is mended with buffers on new nets only. Then the
-# touched nets are routed again, fill goes back where the new cells left room, and the database
-# is written for the flow's final stage.
+# flip-flops on the nearest ungated leaf of their clock's tree (ECO_CLOCK, clk unless set),
+# stitched into the always-on chain on that clock whose flip-flop is nearest. Hold on the new
+# paths is mended with buffers on new nets only. Then the touched nets are routed again, fill
+# goes back where the new cells left room, and the database is written for the flow's final
+# stage.
 
 source [file join [file dirname [info script]] supply.tcl]
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 define_corners slow fast
+
+# Libraries by threshold voltage: a layout repaired with SLVT needs its views too
+set vts [expr {[info exists ::env(ECO_VT)] ? $::env(ECO_VT) : "RVT LVT"}]
 foreach {corner process} {slow SS fast FF} {
-    foreach vt {RVT LVT} {
+    foreach vt $vts {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
@@ -30,6 +34,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH)
+
+# New cells and nets are named after the ECO
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+set eco_clock [expr {[info exists ::env(ECO_CLOCK)] ? $::env(ECO_CLOCK) : "clk"}]
 
 set summary [open $::env(SUMMARY_OUT) w]
 proc note {text} {
@@ -100,9 +108,9 @@ proc patch_net {name} {
     }
     if {![dict exists $new_nets $name]} {
         set safe [string map {[ _ ] _ . _ $ _ / _} [string trim $name _]]
-        set net [odb::dbNet_create $block "eco1_n$safe"]
+        set net [odb::dbNet_create $block "${::eco_name}_n$safe"]
         if {$net == "NULL"} {
-            error "net eco1_n$safe exists already"
+            error "net ${::eco_name}_n$safe exists already"
         }
         dict set new_nets $name $net
     }
@@ -127,7 +135,7 @@ foreach entry $eco_registers {
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
     # the database keeps a flattened name's brackets escaped, as the start's registers have them
     set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
-    set qn [odb::dbNet_create $block "eco1_q[string map {[ _ ] _ . _ $ _} $name]"]
+    set qn [odb::dbNet_create $block "${eco_name}_q[string map {[ _ ] _ . _ $ _} $name]"]
     [$inst findITerm QN] connect $qn
     dict set leaf_nets $qn_net $qn
     lappend new_flops $inst
@@ -152,6 +160,13 @@ foreach entry $eco_leaves {
                 error "port $inst_name is not in the layout"
             }
             set mapped [$bterm getNet]
+            # A port net that the layout holds keeps its one buffer at the pin, and the cone
+            # reads that buffer's output
+            set loads [$mapped getITerms]
+            if {[$mapped isDoNotTouch] && [llength $loads] == 1
+                && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set mapped [output_net [[lindex $loads 0] getInst] Y]
+            }
         }
         default {
             error "leaf kind $kind"
@@ -171,7 +186,7 @@ foreach entry $eco_cells {
     if {$master == "NULL"} {
         error "no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master "eco1[string map {[ _ ] _ . _ $ _} $name]"]
+    set inst [odb::dbInst_create $block $master "${eco_name}[string map {[ _ ] _ . _ $ _} $name]"]
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect [patch_net $net]
     }
@@ -250,11 +265,11 @@ foreach cell $removed {
     puts $summary "  removed $cell"
 }
 
-# Clock: the ungated leaves of clk's tree, each at the centre of its sinks
+# Clock: the ungated leaves of the clock's tree, each at the centre of its sinks
 proc ungated_clk {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [expr {[$bterm getName] == "clk"}]
+            return [expr {[$bterm getName] == $::eco_clock}]
         }
         set driver [driver_iterm $net]
         if {$driver == "NULL"} {
@@ -297,9 +312,9 @@ foreach net [$block getNets] {
         lappend leaves [list $net [expr {$x / $sinks}] [expr {$y / $sinks}]]
     }
 }
-note "ungated leaves of clk: [llength $leaves]"
+note "ungated leaves of $eco_clock: [llength $leaves]"
 if {$leaves == {}} {
-    error "no ungated leaf of clk found"
+    error "no ungated leaf of $eco_clock found"
 }
 
 # First places: each new cell at the mean of the placed cells it connects to, repeated so that
@@ -372,7 +387,7 @@ foreach inst [$block getInsts] {
     }
     lappend always_on_chain_flops $inst
 }
-note "always-on chain flip-flops on ungated clk: [llength $always_on_chain_flops]"
+note "always-on chain flip-flops on ungated $eco_clock: [llength $always_on_chain_flops]"
 
 # Groups of new flip-flops by their register's module, each inserted as one segment of a chain
 set groups {}
@@ -583,7 +598,7 @@ note "nets whose wires were taken up: $rerouted of [dict size $touched_nets] tou
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement -prefix ECO1FILL_ $::env(FILL_CELLS)
+filler_placement -prefix [string toupper $eco_name]FILL_ $::env(FILL_CELLS)
 connect_region_supply
 global_connect
 

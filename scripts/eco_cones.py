@@ -6,7 +6,7 @@ state the patch changes (eco/changed_registers.txt, one glob pattern a line), an
 registers that the patch adds itself as those of the new netlist that the layout lacks (the
 layout's register names, one a line, are given). From each such register's D pin it walks back
 through combinational cells to the cone's leaves: register outputs, input ports, macro outputs
-and kept kit cells. Tie cells join the cone. The Tcl file lists
+and kept kit cells that the layout still has. Tie cells join the cone. The Tcl file lists
 
   eco_cells     {name master {pin net ...}} for each cone cell
   eco_registers {name master new d_net qn_net} for each changed or added register
@@ -30,6 +30,8 @@ parser.add_argument("changed", help="file of register name patterns whose next s
 parser.add_argument("layout_registers", help="file of the layout's register names, one a line")
 parser.add_argument("tcl_out")
 parser.add_argument("--summary", help="text file for the counts")
+parser.add_argument("--layout-cells", help="file of the layout's cell names, one a line: a kept kit cell "
+                    "that the layout no longer has (an inverter pair that the flow took out) joins the cone")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -68,6 +70,11 @@ if not cells:
 
 registers = {name for name, (master, _) in cells.items() if master.startswith(REGISTER_PREFIXES)}
 layout_registers = {line.strip() for line in open(args.layout_registers) if line.strip()}
+layout_cells = None
+if args.layout_cells:
+    layout_cells = {line.strip() for line in open(args.layout_cells) if line.strip()}
+    if not layout_cells:
+        sys.exit("FAIL eco cones: no cells read from " + args.layout_cells)
 patterns = [line.split("#")[0].strip() for line in open(args.changed)]
 patterns = [pattern for pattern in patterns if pattern]
 
@@ -104,7 +111,8 @@ def walk(net):
             leaves[net] = ("register", name, pin)
             continue
         if master.startswith(LEAF_PREFIXES) or (name not in cone_cells and not name.startswith("_")
-                                                and "._" not in name and not master.startswith("TIE")):
+                                                and "._" not in name and not master.startswith("TIE")
+                                                and (layout_cells is None or name in layout_cells)):
             # kit cells kept by name from the RTL (clamps, synchronizer stages) are leaves
             leaves[net] = ("cell", name, pin)
             continue
