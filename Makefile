@@ -380,12 +380,79 @@ lp2-picture: lp2
 	$(MAKE) --no-print-directory layout-picture $(LP2_SETTINGS) IMAGE_OUT=$(CURDIR)/doc/images/layout_lp2.png \
 		IMAGE_HIGHLIGHT='*clock_gate*'
 
+# ECO 3 on the second low-power layout (release 1.6): the register port holds each access it
+# forwards (eco/eco3/rtl.patch on a copy of 1.5's sources), built as a functional ECO on q05's
+# routed database. Its testbench is 1.5's with the cases of eco/eco3/tb.patch.
+ECO3_CONFIG := signoff/shimmy_ilv_1200_lp2_eco3.toml
+ECO3_DIR := build/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
+
+.PHONY: eco3-source eco3-bench eco3-cases
+
+eco3-source:
+	python3 scripts/eco_source.py --out $(ECO3_SRC) --clock-period-ns 0.833 \
+		--flow-sdc $(LP2_CONSTRAINTS)/func.sdc $(ECO3_PATCHES)
+
+eco3-bench: eco3-source
+	$(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/eco3_bench
+
+# Release 1.5's RTL with ECO 3's testbench cases, where the bench must fail on the cut access
+BENCH_CHECKS := lock,design,bench
+eco3-cases:
+	python3 scripts/eco_source.py --out build/eco3_cases/src --clock-period-ns 0.833 \
+		--flow-sdc $(LP2_CONSTRAINTS)/func.sdc $(LP_PATCHES) $(wildcard eco/eco3/tb.patch)
+	$(call expect_failure,$(SIGNOFF) run signoff/shimmy_ilv_1200_lp2_eco3_cases.toml -j $(SIGNOFF_THREADS) -v \
+		--only $(BENCH_CHECKS) --out $(OUT)/eco3_cases,$(OUT)/eco3_cases.log,bad_register_reset_1500,bench)
+
+# The layout: the ECO step writes the ECO run's routed database, which make is told not to rebuild
+# from a global route of its own, and the final stage runs without threshold recovery. The run's
+# synthesis of the patched copy is the netlist that sign-off's equivalence check compares with.
+ECO3_SETTINGS = GRADE=1200 LAYOUT=lp2_1200 RUN=$(ECO3_RUN) DESIGN_JSON=$(ECO3_SRC)/design.json \
+	CONSTRAINTS=$(LP2_CONSTRAINTS) FINAL_DIR=$(CURDIR)/$(ECO3_DIR)/final VIEWS_DIR=$(CURDIR)/$(ECO3_DIR)/views
+ECO3_CHECK_SETTINGS = $(ECO3_SETTINGS) CHECKS=$(ECO3_DIR)/checks SOURCE_DIR=$(ECO3_SRC) \
+	SYNTH_STAGES=build/flow/$(ECO3_RUN)/synth/stages FINAL_DEF=$(ECO3_DIR)/final/final.def \
+	PLACED_DEF=$(ECO3_DIR)/final/final.def EQUIVALENCE_NETLIST=$(ECO3_DIR)/final/final.def EQ_BUDGET_S=1800 \
+	STACK_GDS=$(ECO3_DIR)/final/final.gds FINAL_SPEF=$(ECO3_DIR)/views/$(notdir $(FINAL_SPEF))
+ECO3_KEEP = -o $(ECO3_RUN_DIR)/results/5_route.odb VT_RECOVERY_MARGIN=
+
+.PHONY: eco3 eco3-views eco3-checks eco3-ir eco3-port-budgets eco3-clock-tree eco3-picture eco3-power
+
+eco3: eco3-source
+	$(MAKE) --no-print-directory lp2
+	$(MAKE) --no-print-directory synth $(ECO3_SETTINGS)
+	$(MAKE) --no-print-directory eco3-route
+	$(MAKE) --no-print-directory gds $(ECO3_SETTINGS) $(ECO3_KEEP)
+
+eco3-views: eco3
+	$(MAKE) --no-print-directory views $(ECO3_CHECK_SETTINGS) $(ECO3_KEEP)
+
+eco3-checks: eco3-source
+	$(MAKE) --no-print-directory checks $(ECO3_CHECK_SETTINGS) $(ECO3_KEEP)
+	$(MAKE) --no-print-directory check-clamp-window check-clamp-window-netlist $(ECO3_CHECK_SETTINGS) $(ECO3_KEEP)
+
+eco3-ir: eco3
+	$(MAKE) --no-print-directory ir $(ECO3_SETTINGS) $(ECO3_KEEP) IR_SOURCE_DIR=$(ECO3_SRC) IR_PERIOD_NS=0.833 \
+		RAM_MW=$(if $(filter liberty,$(RAM_MW)),liberty,1.64)
+
+eco3-port-budgets:
+	$(MAKE) --no-print-directory port-budgets $(ECO3_CHECK_SETTINGS) $(ECO3_KEEP)
+
+eco3-clock-tree:
+	$(MAKE) --no-print-directory clock-tree-report $(ECO3_CHECK_SETTINGS) $(ECO3_KEEP)
+
+# Picture of ECO 3's layout with its new cells highlighted
+eco3-picture: eco3
+	$(MAKE) --no-print-directory layout-picture $(ECO3_SETTINGS) $(ECO3_KEEP) IMAGE_OUT=$(CURDIR)/doc/images/layout_eco3.png \
+		IMAGE_HIGHLIGHT='eco3* u_reg_port.port_*'
+
 # Power by group, unit and register group, from the inputs of a sign-off power run in
 # POWER_SIGNOFF (a whole run, or one with --only power)
 POWER_SIGNOFF ?= $(OUT)/shimmy_ilv_1200_lp
 POWER_PERIOD_NS ?= 0.833
 lp2-power: POWER_SIGNOFF = $(OUT)/shimmy_ilv_1200_lp2
-lp-power lp2-power:
+eco3-power: POWER_SIGNOFF = $(OUT)/shimmy_ilv_1200_lp2_eco3
+lp-power lp2-power eco3-power:
 	@mkdir -p $(POWER_SIGNOFF).split
 	SIGNOFF_OUT=$(CURDIR)/$(POWER_SIGNOFF) REPORT_DIR=$(CURDIR)/$(POWER_SIGNOFF).split PERIOD_NS=$(POWER_PERIOD_NS) \
 		$(OPENROAD) -no_splash -no_init -threads 4 -exit scripts/power_split.tcl > $(POWER_SIGNOFF).split/split.log 2>&1

@@ -23,14 +23,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # The clamp register changes only while the slice is drained and requests are held off, and
 # the channel controllers return no tag they do not owe (integration notes), so every valid
 # leaving the region is low around a change and what passes the clamps in the next cycle is
-# never used. make check-clamp-multicycle asserts this. Its paths get two cycles.
+# never used. make check-clamp-multicycle asserts this. A core reset also clears it, at the
+# first clk edge in reset. Since rst_n stays low for at least one clk period (integration
+# notes), that edge comes at least two edges before the logic that reads it leaves reset
+# through the two-stage synchronizer. Its paths get two cycles.
 set_multicycle_path 2 -setup -from [get_cells u_csr.clamp_open*]
 
 # The hold check of those paths stays on the launching edge.
 set_multicycle_path 1 -hold -from [get_cells u_csr.clamp_open*]
 
-# Register port to core: the request passes a two-flop synchronizer, and address and data
-# are held by the handshake until it has, so the crossing is bounded to one reg_clk period.
+# Register port to core: the request passes a two-flop synchronizer, and the core takes the
+# access only once its copy of the request is high. From release 1.6 the port holds the access
+# in reg_clk registers from the edge that raises the request until it next forwards. Up to 1.5
+# the core takes it from the ports, which the master holds only while reg_req is high, so a
+# register reset that ends the request early can let the core take a changed access
+# (integration notes). The crossing is bounded to one reg_clk period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # No hold check across the asynchronous boundary, since the bound above replaces it.

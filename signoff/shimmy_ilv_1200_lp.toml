@@ -52,7 +52,7 @@ reason = "four-phase request, acknowledge, busy and restart levels, each through
 scheme = "qualified"
 from = ["reg_write", "reg_addr", "reg_wdata"]
 to = ["u_csr.write_q", "u_csr.addr_q", "u_csr.wdata_q"]
-reason = "held stable by the master while reg_req is high; the core captures them only after its synchronized copy of the request is high"
+reason = "held stable by the master while reg_req is high; the core captures them only after its synchronized copy of the request is high. A register reset that drops reg_req ends that hold while the request may still be on its way, so the core can then capture a changed access. Release 1.6's register port holds the access itself"
 
 [[crossing]]
 scheme = "qualified"
