@@ -544,8 +544,10 @@ ECO3_RUN := $(ECO3_BASE)_eco3
 ECO3_BASE_DIR := $(PROJECT_DIR)/build/flow/$(ECO3_BASE)
 ECO3_RUN_DIR := $(PROJECT_DIR)/build/flow/$(ECO3_RUN)
 ECO3_HOLD_MARGIN ?= 15
+ECO3_CONSTRAINTS := constraints/lp2_1200_eco3
 ECO3_INPUTS := eco/eco3/changed_registers.txt scripts/eco_cones.py scripts/register_names.tcl flow/functional_eco.tcl \
-	flow/supply.tcl $(PROJECT_DIR)/constraints/lp2_1200/flow.sdc constraints/clocks.sdc
+	flow/supply.tcl $(sort $(wildcard constraints/*.sdc constraints/grade_1200/*.sdc constraints/lp2_1200/*.sdc \
+	$(ECO3_CONSTRAINTS)/*.sdc))
 ECO3_TOOL_SETTINGS := ECO_NAME=eco3 ECO_CLOCK=reg_clk ECO_VT='RVT LVT SLVT'
 
 # The ECO run's own make calls (RUN=$(ECO3_RUN)) take its routed database as made
@@ -567,7 +569,7 @@ $(ECO3_RUN_DIR)/results/5_route.odb: $(ECO3_RUN_DIR)/keys/eco3.key
 		$(ECO3_RUN_DIR)/eco3/layout_registers.txt $(ECO3_RUN_DIR)/eco3/patch.tcl --summary $(ECO3_RUN_DIR)/eco3/cones.txt \
 		--layout-cells $(ECO3_RUN_DIR)/eco3/layout_cells.txt
 	DB_IN=$(ECO3_BASE_DIR)/results/6_final.odb DB_OUT=$@.tmp ECO_PATCH=$(ECO3_RUN_DIR)/eco3/patch.tcl \
-	ECO_SDC=$(PROJECT_DIR)/constraints/lp2_1200/flow.sdc REPORTS_DIR=$(ECO3_RUN_DIR)/reports \
+	ECO_SDC=$(PROJECT_DIR)/$(ECO3_CONSTRAINTS)/flow.sdc REPORTS_DIR=$(ECO3_RUN_DIR)/reports \
 	SUMMARY_OUT=$(ECO3_RUN_DIR)/eco3/summary.txt HOLD_MARGIN=$(ECO3_HOLD_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(ECO_SETTINGS) FILL_CELLS="$(ECO_FILL_CELLS)" $(ECO3_TOOL_SETTINGS) \
 	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_DIR)/functional_eco.tcl > $(ECO3_RUN_DIR)/logs/5_eco.log 2>&1 \
