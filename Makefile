@@ -27,7 +27,8 @@ help:
 	@echo "make eco2       ECO 2 on the grade's routed layout, to GDS (eco2-bench, eco2-views, eco2-checks, eco2-ir)"
 	@echo "make lp         the low-power layout of release 1.4 to GDS (lp-bench, lp-views, lp-checks, lp-ir, lp-power)"
 	@echo "make lp2        the second low-power layout of release 1.5 to GDS (lp2-bench, lp2-views, lp2-checks, lp2-ir, lp2-power)"
-	@echo "make signoff    every layout, then sign-off, own checks and the drop of releases 1.1, 1.3 and 1.5"
+	@echo "make eco3       ECO 3 on release 1.5's routed layout, to GDS (eco3-bench, eco3-cases, eco3-views, eco3-checks, eco3-ir)"
+	@echo "make signoff    every layout, then sign-off, own checks and the drop of releases 1.1, 1.3 and 1.6"
 
 # Testbench and its quality
 bench:
@@ -48,9 +49,9 @@ early: $(RESULTS)/3_place.def
 		--early $(RESULTS)/3_place.def --out $(OUT)/early
 
 # CI: every step runs, and the last line counts them. The flow that CI runs is the second
-# low-power layout's, the layout under work.
-CI_STEPS := testbench eco-bench grade-bench eco2-bench eco2-cases lp-bench lp2-bench lp2-place lp2-early lp2-checks-ci \
-	lp2-check-cases-ci
+# low-power layout's, which ECO 3 starts from.
+CI_STEPS := testbench eco-bench grade-bench eco2-bench eco2-cases lp-bench lp2-bench eco3-bench eco3-cases lp2-place \
+	lp2-early lp2-checks-ci lp2-check-cases-ci
 
 ci:
 	@passed=0; failed=0; \
@@ -392,7 +393,7 @@ ECO3_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
 
 eco3-source:
 	python3 scripts/eco_source.py --out $(ECO3_SRC) --clock-period-ns 0.833 \
-		--flow-sdc $(LP2_CONSTRAINTS)/func.sdc $(ECO3_PATCHES)
+		--flow-sdc $(ECO3_CONSTRAINTS)/func.sdc $(ECO3_PATCHES)
 
 eco3-bench: eco3-source
 	$(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(OUT)/eco3_bench
@@ -409,7 +410,7 @@ eco3-cases:
 # from a global route of its own, and the final stage runs without threshold recovery. The run's
 # synthesis of the patched copy is the netlist that sign-off's equivalence check compares with.
 ECO3_SETTINGS = GRADE=1200 LAYOUT=lp2_1200 RUN=$(ECO3_RUN) DESIGN_JSON=$(ECO3_SRC)/design.json \
-	CONSTRAINTS=$(LP2_CONSTRAINTS) FINAL_DIR=$(CURDIR)/$(ECO3_DIR)/final VIEWS_DIR=$(CURDIR)/$(ECO3_DIR)/views
+	CONSTRAINTS=$(ECO3_CONSTRAINTS) FINAL_DIR=$(CURDIR)/$(ECO3_DIR)/final VIEWS_DIR=$(CURDIR)/$(ECO3_DIR)/views
 ECO3_CHECK_SETTINGS = $(ECO3_SETTINGS) CHECKS=$(ECO3_DIR)/checks SOURCE_DIR=$(ECO3_SRC) \
 	SYNTH_STAGES=build/flow/$(ECO3_RUN)/synth/stages FINAL_DEF=$(ECO3_DIR)/final/final.def \
 	PLACED_DEF=$(ECO3_DIR)/final/final.def EQUIVALENCE_NETLIST=$(ECO3_DIR)/final/final.def EQ_BUDGET_S=1800 \
@@ -459,12 +460,13 @@ lp-power lp2-power eco3-power:
 	@grep '^power split' $(POWER_SIGNOFF).split/split.log && column -t -s '	' $(POWER_SIGNOFF).split/groups.tsv
 
 # Whole flow to GDS and the hand-off views of every layout, then sign-off, the project's own
-# checks and the drop of the three current releases: 1.1 (ECO 1), 1.3 (ECO 2) and 1.5 (the second
-# low-power layout). The layouts of 1.0, 1.2 and 1.4 are rebuilt and compared with their releases'
-# checksums in runs/release_defs.sha256, 1.0 and 1.2 also because ECO 1 and ECO 2 start from them.
-# The block's layout comes first, since ECO 1 starts from it and the grades' sign-off compares
-# their outlines and pins with it. Three lanes then run side by side: ECO 1's, which then rebuilds
-# 1.4; the grade's layout, which then hands over to ECO 2's; and the second low-power layout's.
+# checks and the drop of the three current releases: 1.1 (ECO 1), 1.3 (ECO 2) and 1.6 (ECO 3).
+# The layouts of 1.0, 1.2, 1.4 and 1.5 are rebuilt and compared with their releases' checksums in
+# runs/release_defs.sha256, 1.0, 1.2 and 1.5 also because the ECOs start from them. The block's
+# layout comes first, since ECO 1 starts from it and the grades' sign-off compares their outlines
+# and pins with it. Three lanes then run side by side: ECO 1's, which then rebuilds 1.4; the
+# grade's layout, which then hands over to ECO 2's; and the second low-power layout's, which then
+# hands over to ECO 3's.
 # Each lane runs at LANE_THREADS with a log of its own in build/signoff_logs. Every step runs, and
 # the target fails if any failed.
 LANE_THREADS ?= 4
@@ -493,16 +495,18 @@ ECO2_STEPS = "$(MAKE) --no-print-directory eco2 eco2-views $(LANE)" \
 	"$(MAKE) --no-print-directory eco2-ir RAM_MW=liberty $(LANE)" \
 	"$(MAKE) --no-print-directory release-compare RELEASE=1.3 RELEASE_DEF=$(ECO2_DIR)/final/final.def"
 
-LP2_STEPS = "$(MAKE) --no-print-directory lp2 lp2-views $(LANE)" \
-	"$(SIGNOFF) run $(LP2_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_lp2" \
-	"$(MAKE) --no-print-directory lp2-checks $(LANE)" \
-	"$(MAKE) --no-print-directory lp2-port-budgets $(LANE)" \
-	"$(MAKE) --no-print-directory lp2-clock-tree $(LANE)" \
-	"$(MAKE) --no-print-directory lp2-equivalence-1400 $(LANE)" \
-	"$(MAKE) --no-print-directory lp2-ir $(LANE)" \
-	"$(MAKE) --no-print-directory lp2-ir RAM_MW=liberty $(LANE)" \
-	"$(MAKE) --no-print-directory lp2-power $(LANE)" \
-	"$(MAKE) --no-print-directory release-compare RELEASE=1.5 RELEASE_DEF=$(LP2_FINAL)/final.def"
+LP2_STEPS = "$(MAKE) --no-print-directory lp2 $(LANE)" \
+	"$(MAKE) --no-print-directory release-compare RELEASE=1.5 RELEASE_DEF=$(LP2_FINAL)/final.def" \
+	"$(MAKE) --no-print-directory eco3 eco3-views $(LANE)" \
+	"$(SIGNOFF) run $(ECO3_CONFIG) -j $(LANE_THREADS) --out $(OUT)/shimmy_ilv_1200_lp2_eco3" \
+	"$(MAKE) --no-print-directory eco3-checks $(LANE)" \
+	"$(MAKE) --no-print-directory eco3-cases SIGNOFF_THREADS=$(LANE_THREADS)" \
+	"$(MAKE) --no-print-directory eco3-port-budgets $(LANE)" \
+	"$(MAKE) --no-print-directory eco3-clock-tree $(LANE)" \
+	"$(MAKE) --no-print-directory eco3-ir $(LANE)" \
+	"$(MAKE) --no-print-directory eco3-ir RAM_MW=liberty $(LANE)" \
+	"$(MAKE) --no-print-directory eco3-power $(LANE)" \
+	"$(MAKE) --no-print-directory release-compare RELEASE=1.6 RELEASE_DEF=$(ECO3_DIR)/final/final.def"
 
 .PHONY: release-compare
 release-compare:
@@ -542,4 +546,4 @@ signoff:
 release:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_eco1
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200_eco2
-	$(SIGNOFF) run $(LP2_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200_lp2
+	$(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(OUT)/release_1200_lp2_eco3

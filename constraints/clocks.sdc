@@ -33,11 +33,12 @@ set_multicycle_path 2 -setup -from [get_cells u_csr.clamp_open*]
 set_multicycle_path 1 -hold -from [get_cells u_csr.clamp_open*]
 
 # Register port to core: the request passes a two-flop synchronizer, and the core takes the
-# access only once its copy of the request is high. From release 1.6 the port holds the access
-# in reg_clk registers from the edge that raises the request until it next forwards. Up to 1.5
-# the core takes it from the ports, which the master holds only while reg_req is high, so a
+# access only once its copy of the request is high. Up to release 1.5 the core takes it from the
+# ports, which the master holds from a reg_clk period before the request until reg_ack, so a
 # register reset that ends the request early can let the core take a changed access
-# (integration notes). The crossing is bounded to one reg_clk period.
+# (integration notes). The crossing is bounded to one reg_clk period. From release 1.6 the port
+# holds the access in reg_clk registers that switch with the request, and release 1.6's
+# constraints bound those to one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # No hold check across the asynchronous boundary, since the bound above replaces it.

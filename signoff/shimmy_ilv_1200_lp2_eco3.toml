@@ -14,15 +14,15 @@ gds = "$final/final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/lp2_1200/func.sdc"]
+sdc = ["constraints/lp2_1200_eco3/func.sdc"]
 
 [[mode]]
 name = "half"
-sdc = ["constraints/lp2_1200/half.sdc"]
+sdc = ["constraints/lp2_1200_eco3/half.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lp2_1200/shift.sdc"]
+sdc = ["constraints/lp2_1200_eco3/shift.sdc"]
 
 # SRAM macro: the kit's views, our own behavioural model
 # The layout reads a run-time copy of the kit's abstract whose M4 supply bars start clear
@@ -52,7 +52,7 @@ reason = "four-phase request, acknowledge, busy and restart levels, each through
 scheme = "qualified"
 from = ["u_reg_port.port_write", "u_reg_port.port_addr", "u_reg_port.port_wdata"]
 to = ["u_csr.write_q", "u_csr.addr_q", "u_csr.wdata_q"]
-reason = "loaded by the register port at the reg_clk edge that raises its request and unchanged until it next forwards, which waits until the core's acknowledge, busy and restart are seen low; the core captures them only after its synchronized copy of the request is high, so a register reset that withdraws the request leaves them as forwarded"
+reason = "loaded by the register port at the reg_clk edge that raises its request and unchanged until the port is idle with the core's acknowledge, busy and restart seen low; the core captures them at its third edge after the request reaches its synchronizer at the earliest, and their paths are bounded to one core period, so a register reset that withdraws the request leaves them as forwarded"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,7 +90,7 @@ except = [
 ]
 reason = "a functional ECO on the routed layout q05 of release 1.5: the register port's access hold adds eight flip-flops as new sinks of reg_clk's tree, and the 11 cells of the core's old access capture, which read the ports, make way for the resynthesized cones"
 
-# Goals of the ECO on the frozen figures. The patched cones hold 47 cells as synthesized (39
+# Goals of the ECO on the frozen figures. The patched cones hold 48 cells as synthesized (40
 # gates and 8 flip-flops, scripts/eco_cones.py in make eco3), so at most twice that may be added.
 [[goal]]
 figure = "cells_moved"
@@ -98,7 +98,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 94
+max = 96
 
 [[goal]]
 figure = "eco_nets_rerouted"

@@ -41,7 +41,16 @@
  
 --- a/rtl/ilv_reg_port.v
 +++ b/rtl/ilv_reg_port.v
-@@ -8,10 +8,16 @@ module ilv_reg_port (
+@@ -3,15 +3,25 @@
+ // restart levels, seen through synchronizers, are all low, so an access that
+ // was cut off by a register reset is never answered for a later one. When the
+ // core is reset before it acknowledged, the request is withdrawn and sent again.
++// The access itself (write, address and the written bit) is held in registers
++// loaded at the forward and unchanged until the port is idle with the core
++// quiet, so the core takes the forwarded access even when a register reset
++// ends the master's hold while the request is still on its way.
+ module ilv_reg_port (
+     input             clk,
      input             rst,
  
      input             reg_req,
@@ -58,14 +67,15 @@
      input             core_ack,
      input             core_busy,
      input             core_restart,
-@@ -74,6 +80,16 @@ module ilv_reg_port (
+@@ -74,6 +84,17 @@ module ilv_reg_port (
          end
      end
  
-+    // Access hold: loaded with the request it goes with, and not reset, since the core may
-+    // still capture it after a register reset has withdrawn the request
++    // Access hold, loaded whenever the request could rise. The reset is left out of the load
++    // condition and out of the registers: its assertion reaches the flip-flops at different
++    // times, and the core may still capture the access after the reset has withdrawn it.
 +    always @(posedge clk) begin
-+        if (!rst && state == IDLE && reg_req && core_quiet) begin
++        if (state == IDLE && reg_req && core_quiet) begin
 +            port_write <= reg_write;
 +            port_addr <= reg_addr;
 +            port_wdata <= reg_wdata;
