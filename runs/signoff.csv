@@ -100,6 +100,23 @@ shimmy_ilv_1200_lp2,setup_slack_ns,0.029702
 shimmy_ilv_1200_lp2,synth_cells,40923
 shimmy_ilv_1200_lp2,timed_endpoints,59363
 shimmy_ilv_1200_lp2,wire_length_um,424380
+shimmy_ilv_1200_lp2_eco3,bench_cycles,2756
+shimmy_ilv_1200_lp2_eco3,bench_loads_per_cycle,3.85
+shimmy_ilv_1200_lp2_eco3,bench_request_latency_cycles,5
+shimmy_ilv_1200_lp2_eco3,bench_return_latency_cycles,4
+shimmy_ilv_1200_lp2_eco3,bench_window_end_ns,1723
+shimmy_ilv_1200_lp2_eco3,bench_window_start_ns,388
+shimmy_ilv_1200_lp2_eco3,cell_area_um2,7168.99
+shimmy_ilv_1200_lp2_eco3,core_area_um2,18801.2
+shimmy_ilv_1200_lp2_eco3,die_area_um2,20079.4
+shimmy_ilv_1200_lp2_eco3,eco_nets_rerouted,105
+shimmy_ilv_1200_lp2_eco3,hold_slack_ns,0.008758
+shimmy_ilv_1200_lp2_eco3,period_ns,0.833
+shimmy_ilv_1200_lp2_eco3,power_mw,38.9119
+shimmy_ilv_1200_lp2_eco3,setup_slack_ns,0.0297
+shimmy_ilv_1200_lp2_eco3,synth_cells,40809
+shimmy_ilv_1200_lp2_eco3,timed_endpoints,59411
+shimmy_ilv_1200_lp2_eco3,wire_length_um,424604
 shimmy_ilv_eco1,bench_cycles,2723
 shimmy_ilv_eco1,bench_loads_per_cycle,3.85
 shimmy_ilv_eco1,bench_request_latency_cycles,5
