@@ -10,7 +10,7 @@ T-5 gaps in the tests that were closed for the release. T-6 to T-12 are the
 hazards that the testbench met in ECO 1, the DROP_TAG register of release
 1.1, and E-1 to E-10 those that its layout script and make targets met on the routed layout
 of release 1.0. G-1 to G-9 are the faults that the 1.2 GHz grade's new layout met, in its
-scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts, and V-7 from a CI rehearsal. T-13 to T-15 are the testbench cases added for release 1.4, P-1 to P-7 come from an independent review of its power plan, which ran beside its first layout p01 rather than before it, and L-1 and L-2 from its own checks. Q-1 to Q-8 come from an independent review of release 1.5's clock tree plan, given the plan and the measurements of p02 before the first layout of 1.5, with trials of the scripts at the tree stage only. Each row gives the failing case, the fix now in the design
+scripts, its checks and the hand-off views of 1.0 and 1.1. V-1 to V-6 come from an independent review of ECO 2's plan (release 1.3) and from its first routed layouts, and V-7 from a CI rehearsal. T-13 to T-15 are the testbench cases added for release 1.4, P-1 to P-7 come from an independent review of its power plan, which ran beside its first layout p01 rather than before it, and L-1 and L-2 from its own checks. Q-1 to Q-8 come from an independent review of release 1.5's clock tree plan, given the plan and the measurements of p02 before the first layout of 1.5, with trials of the scripts at the tree stage only. H-1 to H-6 come from an independent review of release 1.6's register port change (ECO 3), given the fault report, the RTL patch, the documents and the first routed ECO, with its timing read on that layout and on q05. Each row gives the failing case, the fix now in the design
 or the reason for none, and the run or check that covers it with its
 result.
 
@@ -1178,3 +1178,62 @@ checks and drop on the ECO's files.
        flip-flops within 24 um hangs on an ICGx4.
      - Run s20r: clock pin slew at TT 34.9 ps at most (limit 60 ps), port
        skew 28.1 ps at SS (limit 41.65 ps).
+   * - H-1
+     - The access hold loaded only while the port's reset was low. The
+       reset's assertion reached the request flip-flop in 303 to 354 ps and
+       the hold in 348 to 446 ps at SS on the first routed ECO, so with the
+       reset falling in between before an edge, the request could rise while
+       the hold kept the previous access, and the core would run that again.
+     - serious
+     - The reset is out of the hold's load condition (eco/eco3/rtl.patch), so
+       a rising request always loads the hold. The hold may also load during
+       a register reset while the core is quiet, which the core never takes.
+     - Equivalence of q05_eco3's final netlist with the patched RTL
+       (``make eco3-checks``), and the bench's cut writes on the RTL and the
+       final netlist (sign-off).
+   * - H-2
+     - A master whose reset changes ``reg_req`` and ``reg_addr`` 26 to 124 ps
+       before a ``reg_clk`` edge can have the new address taken with the old
+       request, since the two reach their flip-flops at different times.
+     - minor
+     - No change to the RTL: such a change breaks the port's input timing,
+       and no synchronous port can take it whole. The integration notes'
+       Reset contract now asks the master to keep that timing during its
+       reset.
+     - None beyond the documents.
+   * - H-3
+     - The hold registers switch together with the request, and the core can
+       take them two core periods and 0.2 ns later, but their paths kept the
+       register port's 10 ns bound. Placement, not a constraint, kept them
+       at 136 to 170 ps.
+     - serious
+     - Release 1.6's constraints (constraints/lp2_1200_eco3) bound them to
+       one core period.
+     - Sign-off's timing of q05_eco3 in every mode and corner.
+   * - H-4
+     - For releases 1.0 to 1.5 the integration notes asked the master to keep
+       its access for three ``clk`` periods after ``reg_rst_n`` falls. On q05,
+       a reset 94 ps before to 120 ps after the forward edge lets the core
+       take the address up to three periods and 0.2 ns after the reset.
+     - serious
+     - The rule is one ``reg_clk`` period, and the known limit covers a reset
+       shortly before the forward.
+     - None beyond the documents (the review's timing figures on q05).
+   * - H-5
+     - The first cut-write case ran the cut after a mode write of the current
+       mode, so a port that re-ran the previous access would pass, and it had
+       not run on a netlist.
+     - minor
+     - The case precedes each cut with an access whose repetition shows
+       (eco/eco3/tb.patch).
+     - ``make eco3-bench`` and ``make eco3-cases``; sign-off's bench on the
+       RTL and the final netlist of q05_eco3.
+   * - H-6
+     - With ``clk`` stopped after the core's copy of a request is high and
+       before it takes the access, a register reset and a new forward let the
+       core take the new access mixed with the old, or answer it with the
+       old one's acknowledge. This holds for every release.
+     - minor
+     - None. The integration notes list it, and ask that ``clk`` runs during
+       a register reset.
+     - None.

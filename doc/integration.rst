@@ -29,8 +29,9 @@ What the chip provides
        drop in the chip's grid above it adds to it.
    * - ``clk``
      - 1.1 GHz (909 ps) in functional use, 100 MHz in scan shift. It may
-       stop between edges at any time. The slice holds its state and
-       resumes where it stopped, and a register access waits for it.
+       stop between edges at any time but during a register reset (see
+       Known limits). The slice holds its state and resumes where it
+       stopped, and a register access waits for it.
    * - ``reg_clk``
      - 100 MHz, with no phase relation to ``clk``. It may run at any time.
        It may also stay stopped from power-up with ``reg_rst_n`` asserted.
@@ -158,7 +159,17 @@ load with the same tag. The parties around it therefore reset together.
 
 A register reset alone touches only the register port. The master that
 issues ``reg_rst_n`` discards the access it had in flight, reads back any
-register it needs, and starts afresh.
+register it needs, and starts afresh. Its outputs keep the port's input
+timing while its own reset asserts, as at any other time: they change only
+within 4 ns after a ``reg_clk`` edge. From release 1.6 the port holds the
+access it has forwarded, so an access cut off by the reset takes effect as it
+was issued or not at all, whatever the master drives once ``reg_req`` is low.
+Releases 1.0 to 1.5 take the access from ``reg_write``, ``reg_addr`` and
+``reg_wdata`` two to three ``clk`` cycles after the port forwards it. A master
+whose own reset changes them as it drops ``reg_req`` can then have another
+access performed, such as a write of CTRL that switches the mode. With those
+releases the master keeps the three unchanged for one ``reg_clk`` period
+after ``reg_rst_n`` falls.
 
 A core reset closes the clamps at the first ``clk`` edge while ``rst_n`` is
 low, stops the region's clock and holds the region in reset, whatever the
@@ -861,6 +872,26 @@ ports. The tightest hold at FF is ``req_addr`` (+10.3 ps) and ``mem_rsp_data``
 groups beside ``u_csr`` and ``u_reg_port`` each hold two more inverters and
 NOR2 gates than 1.2's (512 spare cells with their ties).
 
+Release 1.6: ECO 3 on the second low-power layout
+=================================================
+
+Release 1.6 is release 1.5's layout q05 with ECO 3, a functional ECO on its
+routed database (layout q05_eco3). It is a drop-in for 1.5, with the same
+clock, port budgets, corners, outline, ports, pin shapes, pin order, supply
+pins and bump map, and the same register map and REVISION. The only change
+is in the register port: it loads the write bit, address and written bit of
+each access into ``reg_clk`` registers at the edge that raises its request to
+the core, and keeps them until it next forwards. The core takes the access
+from those registers. A register reset that cuts off an access therefore
+never turns it into another one (see Reset contract). Releases 1.1, 1.3 and
+1.5 keep their layouts, and with them the older behaviour.
+
+The ECO adds eight scan flip-flops on ``reg_clk``, stitched into chain 15
+ahead of the read data register, 39 gates and 8 hold buffers, and removes the
+11 gates of the core's old capture. No other cell moved or changed. Every
+list that names cells (netlist, scan chain list, UPF) must be taken from
+1.6's views.
+
 Hand-off views
 ==============
 
@@ -964,6 +995,16 @@ Known limits
   ``mem_rsp_ready`` low until the region is opened again. Only a tag that is
   not owed can be offered then, and the controller must drop it when it is
   powered down with channels 4 to 7.
+* In releases 1.0 to 1.5, a register reset that falls shortly before or
+  within three ``clk`` cycles after the port forwards an access lets the core
+  take the access from the ports after the master may have changed them (see
+  Reset contract for the master's rule with those releases). Release 1.6
+  holds the access in the port.
+* If ``clk`` stops while the core's copy of a request is high and before the
+  core has taken the access, and a register reset then cuts that request off,
+  the core can take the port's next access for the old one when ``clk``
+  resumes, or answer the next access with the old one's acknowledge. The slice
+  expects ``clk`` to run during a register reset.
 * After power-up, ``mem_req_row`` and ``mem_req_tag`` of channels 4 to 7 are
   unknown while their ``mem_req_valid`` is low, because the region's row and
   tag registers have no reset.

@@ -10,6 +10,8 @@ function at 1.2 GHz (layout g05), and release 1.3 is g05 with ECO 2, a metal-onl
 from its spare cells (layout g05_eco2). Release 1.4 is a new full layout of 1.3's function at
 1.2 GHz with clock gating, which draws less than 1.1 does at 1.1 GHz (layout p02). Release 1.5
 is a second new layout of 1.4's function whose clock tree runs through the gates (layout q05).
+Release 1.6 is q05 with ECO 3, in which the register port holds each access it forwards, as a
+functional ECO on q05's routed database (layout q05_eco3).
 
 Release 1.0
 ===========

@@ -309,10 +309,19 @@ data are held stable while the level that qualifies them is high, and the
 receiving side captures them only after the qualifying level has passed its
 synchronizer. These buses are therefore bounded by a maximum delay instead of
 a false path, one ``reg_clk`` period (10 ns) from ``reg_clk`` to ``clk`` and
-one core period (909 ps) the other way. The address and write data are
-launched at least one ``reg_clk`` edge before the request that qualifies them,
-and the read data is held until the acknowledge has crossed, so each bound is
-shorter than the time the data has before it is captured.
+one core period (909 ps) the other way. The read data is held until the
+acknowledge has crossed. Up to release 1.5 the core takes the address and write
+data from the ports, which the master drives a ``reg_clk`` cycle before the
+request reaches the core, so each bound is shorter than the time the data has
+before it is captured. A register reset that ends the master's hold early can
+then let a changed access through (integration notes, Reset contract).
+
+From release 1.6 the port loads the write bit, address and written bit into
+``reg_clk`` registers at the edge that raises the request, and keeps them until
+it is idle again with the core's acknowledge, busy and restart seen low. Those
+registers switch together with the request, and the core takes them at the
+third of its edges after the request reaches its synchronizer at the earliest,
+so their paths into the core are bounded to one core period (833 ps).
 
 The 1.2 GHz speed grade (release 1.2) runs ``clk`` at 833 ps in func and half.
 ``reg_clk`` and scan shift stay at 100 MHz, the port budgets keep their
