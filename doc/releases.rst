@@ -705,3 +705,42 @@ What stays open
   30,108 compare points), as on 1.4.
 * One mutant of the third draw survives (row T-15).
 * Everything else open for 1.4 but row G-8, which 1.5 closes at all three corners.
+
+Release 1.6
+===========
+
+What it is
+----------
+
+Release 1.6 is release 1.5's layout q05 with ECO 3, a functional ECO on its routed database
+(layout q05_eco3). The register port holds the write bit, address and written bit of each access
+it forwards in ``reg_clk`` registers, and the core takes the access from them, so a register
+reset that cuts an access off can no longer turn it into a write of CTRL. Everything else is
+1.5's. Its configuration is signoff/shimmy_ilv_1200_lp2_eco3.toml with the specification's
+limits in signoff/shimmy_ilv_1200_lp2_eco3.limits.toml, 1.5's own, a frozen table on q05 and the
+ECO's goals. Releases 1.1, 1.3 and 1.5 keep their layouts and the fault (integration notes,
+Known limits).
+
+.. figure:: images/layout_eco3.png
+   :width: 480
+
+   Routed layout q05_eco3 (``make eco3-picture``), with the ECO's 56 cells highlighted beside the
+   register port pins on the west edge.
+
+How it was built
+----------------
+
+The RTL change is eco/eco3/rtl.patch on a copy of 1.5's sources, and the new testbench case is
+eco/eco3/tb.patch. ``make eco3`` synthesizes the copy with release 1.6's constraints
+(constraints/lp2_1200_eco3, q05's with the bound of the hold's paths into the core) and runs
+flow/functional_eco.tcl on q05's final database. The ECO added 56 cells (8 scan flip-flops on
+``reg_clk`` in chain 15, 40 gates and 8 hold buffers) against a goal of at most 96, removed the 11
+gates of the old capture, and moved and resized none. An independent review of the first ECO
+found rows H-1 to H-6, and the release is the second (runs/q05_eco3.rst).
+
+Sign-off runs
+-------------
+
+- e32r, sign-off of q05_eco3 with ``--record`` in the working tree at commit 16accec, every check
+  but the exception audit: SIGNOFF PARTIAL with 28 checks passed and none failed; its figures are
+  1.6's rows in runs/signoff.csv. The exception audit passed on the first ECO, e31.

@@ -37,3 +37,4 @@ q03_register_file_gates,route,3,26.07,0.0,,,0,10588,54912
 q04_port_enable_gates,route,3,35.10,0.0,,,0,10642,55184
 q05_channel_margin,route,3,34.53,0.0,,,0,10686,55845
 q06_channel_margin_6ps,route,3,19.10,0.0,,,0,10679,55982
+q05_eco3,eco route,3,29.70,0.0,8.76,,0,10692,55890
