@@ -595,8 +595,9 @@ STATUS.BIST_DONE is 1 and BIST_PASS (0x03) holds one bit per SRAM.
      - ``g_rob[l].u_rob.u_sram``, *l* = 0 to 3
 
 A bit is 1 only after a clean run of its SRAM. It is 0 after a core reset,
-after a failing run, and for banks 4 to 7 whenever the region is off, because
-a clamped region reads 0 and an unclocked collar never sets its bit. A clean
+after a failing run, and for banks 4 to 7 whenever the region is off and
+after it wakes until their next clean run, because a clamped region reads 0,
+an unclocked collar never sets its bit, and the region's reset clears it. A clean
 run therefore reads 0xF0F in four-bank mode and 0xFFF in eight-bank mode, and
 the region's SRAMs can be tested only after the power-up sequence. The bank
 queues use 41 of the 64 bits, but BIST tests all of them.
