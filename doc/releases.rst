@@ -744,3 +744,48 @@ Sign-off runs
 - e32r, sign-off of q05_eco3 with ``--record`` in the working tree at commit 16accec, every check
   but the exception audit: SIGNOFF PARTIAL with 28 checks passed and none failed; its figures are
   1.6's rows in runs/signoff.csv. The exception audit passed on the first ECO, e31.
+- s22, one ``make signoff`` in a clean clone of commit e72d10d, 138 minutes: SIGNOFF PASS on
+  shimmy_ilv_eco1 and shimmy_ilv_1200_eco2 (30 checks each); on shimmy_ilv_1200_lp2_eco3 29
+  checks passed, the exception audit among them, and the record failed (``4 figures are not in
+  runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns,
+  multicycles``), since e32r left that audit out. Every own check, both drops, the port budgets,
+  the clock tree report and the power split passed on 1.6, ``make eco3-cases`` failed 1.5's RTL as
+  it must, and the seven final DEFs equal releases 1.0 to 1.6 byte for byte.
+- The release run of 1.6 (``--release`` in the working tree at commit df4eeeb, 136 minutes): 29
+  passed, the record failed on the same four figures. 1.6 is not signed off until they are
+  recorded and a whole run passes.
+
+Figures
+-------
+
+Every figure of release 1.5 holds for 1.6 but these (e32r, and ``make eco3-checks`` on e32):
+
+.. list-table:: Release 1.6 on q05_eco3 (e32r)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured
+   * - Setup slack SS / TT / FF
+     - func +29.7 / +126.5 / +174.8 ps, half +29.7 / +125.8 / +174.6 ps, shift +588.6 /
+       +671.1 / +718.1 ps; the access hold's paths into the core +611 ps at SS against their
+       833 ps bound
+   * - Hold slack SS / TT / FF
+     - +26.3 / +15.8 / +8.8 ps in every mode, as 1.5
+   * - Power at the workload, standard cell area
+     - 38.91 mW, 7,169.0 um2
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 56 (goal at most 96), 11, 0, 0; 105
+   * - Hold buffers, scan
+     - 3,272; 16 chains of 50 to 702 flip-flops (9,234)
+   * - Sign-off drop VDD / VDD_SW / VSS
+     - 1.45 / 0.39 / 1.40%
+
+What stays open
+---------------
+
+* Releases 1.1, 1.3 and 1.5 keep the register port's fault (integration notes, Known limits).
+* A master reset that changes the port's inputs shortly before a ``reg_clk`` edge, outside their
+  input timing, and a ``clk`` stopped during a register reset are outside what 1.6 handles (rows
+  H-2 and H-6).
+* Everything else open for 1.5.

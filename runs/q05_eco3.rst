@@ -130,3 +130,24 @@ clock tree report, which ran on e31; the clean-clone ``make signoff`` runs them 
 The row of runs/runs.csv gives sign-off's worst setup and hold for the ECO, which has no flow
 timing of its own, and q05's area and cell count from the flow with the ECO's 56 cells added and
 11 removed.
+
+Clean clone (s22)
+-----------------
+
+``make signoff`` in a clean clone of commit e72d10d took 138 minutes. 1.1 and 1.3 gave SIGNOFF
+PASS with 30 checks each. On 1.6 every check passed, the exception audit included, but the
+record:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, multicycles
+   SIGNOFF FAIL shimmy_ilv_1200_lp2_eco3 (not signed off): 29 passed; failed: record
+
+The recording run e32r had left the exception audit out to save its 50 minutes, so its figures
+were never written. s22's own values are 18 exceptions, 1,682 excepted endpoints, 3 multicycles
+and 10.833 ns of largest maximum delay. The fix is a recording run of that audit alone
+(``--only exceptions --record``) and a whole run after it. Every own check, both drops at the
+two SRAM powers, the port budgets at SS, TT and FF and the power split passed on 1.6 in s22, and
+the ECO's DEF built at four threads there equals the one built at eight in the working tree.
+The CI rehearsal ci23 (commit 7a13713) passed 13 of 13 steps in 24.9 minutes beside s22.

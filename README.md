@@ -31,7 +31,8 @@ s13 at commit 32b146a, which later runs printed again. Release 1.3 is the grade'
 ECO 2 (layout g05_eco2); its figures come from run e2s1 at commit 55051f3 and the runs in
 runs/g05_eco2.rst. Release 1.6 is the second low-power layout q05 with ECO 3 (layout
 q05_eco3); its figures come from e32r, its sign-off with `--record` in the working tree at commit
-16accec, and from its own checks, views and drop (runs/q05_eco3.rst). Releases 1.0 (r22), 1.2
+16accec, and from its own checks, views and drop (runs/q05_eco3.rst), which s22 printed again
+from a clean clone of commit e72d10d. Releases 1.0 (r22), 1.2
 (g05), 1.4 (p02) and 1.5 (q05) stay buildable from the same checkout, and their figures are in
 doc/releases.rst.
 
@@ -63,16 +64,24 @@ their power on the kit's stand-in Liberty figures, so those figures are estimate
 
 ## Status
 
-Release 1.6 passed sign-off in the working tree, and its clean-clone run is in progress. Its
-sign-off with `--record` (e32r, at commit 16accec, runs/q05_eco3.rst) passed every check but the
-exception audit, which was left out there and passed on the first ECO e31, whose cells differ
-from e32's only in the hold's load logic; its own checks passed on e32 and the drop, port budgets
-and clock tree report on e31. Releases 1.1 and 1.3 were last signed off from one clean clone in
-s21 (commit 6bed989, runs/s21_signoff_1500.rst), as were 1.5 and the byte-for-byte rebuilds of
-1.0 to 1.5. An independent review of ECO 3, given the first routed ECO, found the faults in rows
-H-1 to H-6 of the review table; the second ECO, e32, is the release.
+Releases 1.1 and 1.3 are signed off from one clean clone, and release 1.6 passed every check but
+one there. Run s22, `make signoff` in a clean clone of commit e72d10d (138 minutes, three lanes of
+four threads beside other runs), gave SIGNOFF PASS on `shimmy_ilv_eco1` (1.1) and
+`shimmy_ilv_1200_eco2` (1.3), 30 checks each with the record, and on `shimmy_ilv_1200_lp2_eco3`
+(1.6) 29 passed and the record failed: the recording run e32r had left out the exception audit,
+so its four figures (exceptions, excepted endpoints, multicycles, maximum delays) are not in
+runs/signoff.csv. 1.6 is therefore not signed off. Every own check, both drops, the port budgets
+at three corners and the power split passed on 1.1, 1.3 and 1.6 in s22, `make eco3-cases` failed
+1.5's RTL with the new case as it must, and all seven final DEFs equal releases 1.0 to 1.6 byte
+for byte (runs/release_defs.sha256). The release run of 1.6 (`--release` on q05_eco3 in the
+working tree at commit df4eeeb) gave the same result, 29 passed and the record failed for the
+same four figures. A recording run of the exception audit alone (`--only exceptions --record`)
+was started and had not finished when this was written. An independent review of ECO 3, given
+the first routed ECO, found the faults in rows H-1 to H-6 of the review table; the second ECO,
+e32, is the release.
 
 Open (doc/releases.rst and the known limits in doc/integration.rst give the details):
+- Release 1.6 is not signed off: sign-off's record check fails on four figures of the exception audit that its recording run left out (see above).
 - The hand-off views of 1.2 and 1.3, timed without drivers at the ports, miss the hold of `mem_rsp_data` by 10.6 and 10.5 ps at SS, and those of 1.4 the hold of `req_addr` by 0.2 ps at FF (review row G-8); 1.5 and 1.6 meet every group at SS, TT and FF.
 - Two aims of 1.5's plan are missed, on 1.6 too: 3,264 hold buffers (3,272 on 1.6) against g05's 3,156, of which the channel inputs keep 1,512 for the views' hold at FF, and 66 ps of clock skew on `clk_always_on` at SS against 1.3's 54 ps (runs/q05_channel_margin.rst).
 - Releases 1.1, 1.3 and 1.5 keep the register port's fault: a register reset within three core cycles after a forward can run another access, such as a write of CTRL (integration notes, Reset contract, gives the master's rule for them). 1.6 holds the access in the port.
@@ -114,9 +123,10 @@ signoff` took 79 minutes in s21.
 
 The grade's bench reads ECO 1's patched sources with the clock at 833 ps in its own design
 description, ECO 2's adds eco/eco2's patches, 1.4's and 1.5's add lp/rtl.patch and
-lp/tb.patch, and 1.6's adds eco/eco3's, so CI runs them beside ECO 1's. The CI rehearsal ci22 (`.ci/run` with an empty HOME
-in a clean clone of commit 8e570ba, three threads, beside other runs) passed all 11 steps in 12.2
-minutes.
+lp/tb.patch, and 1.6's adds eco/eco3's, so CI runs them beside ECO 1's. The CI rehearsal ci23 (`.ci/run` with an empty HOME in a clean clone of commit 7a13713, three
+threads, beside a whole `make signoff` and a release run) passed all 13 steps in 24.9 minutes,
+over the 20 minutes aimed at; the two new steps, 1.6's bench and 1.5's RTL with its new case,
+took over a minute each of that.
 
 The project needs the machine's `signoff` command, the open flow scripts with their ASAP7 platform,
 synthesis, the router, the simulator, the equivalence checker, the open timer, netlist reader and
