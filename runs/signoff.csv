@@ -110,7 +110,11 @@ shimmy_ilv_1200_lp2_eco3,cell_area_um2,7168.99
 shimmy_ilv_1200_lp2_eco3,core_area_um2,18801.2
 shimmy_ilv_1200_lp2_eco3,die_area_um2,20079.4
 shimmy_ilv_1200_lp2_eco3,eco_nets_rerouted,105
+shimmy_ilv_1200_lp2_eco3,excepted_endpoints,1682
+shimmy_ilv_1200_lp2_eco3,exceptions,18
 shimmy_ilv_1200_lp2_eco3,hold_slack_ns,0.008758
+shimmy_ilv_1200_lp2_eco3,max_delays_ns,10.833
+shimmy_ilv_1200_lp2_eco3,multicycles,3
 shimmy_ilv_1200_lp2_eco3,period_ns,0.833
 shimmy_ilv_1200_lp2_eco3,power_mw,38.9119
 shimmy_ilv_1200_lp2_eco3,setup_slack_ns,0.0297
