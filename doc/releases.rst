@@ -752,8 +752,17 @@ Sign-off runs
   the clock tree report and the power split passed on 1.6, ``make eco3-cases`` failed 1.5's RTL as
   it must, and the seven final DEFs equal releases 1.0 to 1.6 byte for byte.
 - The release run of 1.6 (``--release`` in the working tree at commit df4eeeb, 136 minutes): 29
-  passed, the record failed on the same four figures. 1.6 is not signed off until they are
-  recorded and a whole run passes.
+  passed, the record failed on the same four figures.
+- e32x, the exception audit alone with ``--record`` on q05_eco3 rebuilt in the working tree at
+  commit a5bcb01, 46 minutes: it passed and wrote its four figures (18 exceptions, 1,682
+  excepted endpoints, 3 multicycles, 10.833 ns), committed at ec7a761.
+- s23, one ``make signoff`` in a clean clone of commit ec7a761, 95 minutes: SIGNOFF PASS on
+  shimmy_ilv_eco1, shimmy_ilv_1200_eco2 and shimmy_ilv_1200_lp2_eco3, 30 checks each, the record
+  of 1.6 on 23 of 23 figures; every own check, both drops, the port budgets, the clock tree
+  report, the power split and ``make eco3-cases`` passed, and the seven final DEFs equal
+  releases 1.0 to 1.6 byte for byte (runs/s23_signoff_1600.rst).
+- The release run of 1.6 at commit ec7a761 (``--release`` in the working tree, three threads,
+  88 minutes): SIGNOFF PASS, 30 passed. Release 1.6 is signed off by s23.
 
 Figures
 -------

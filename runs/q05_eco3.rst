@@ -151,3 +151,13 @@ and 10.833 ns of largest maximum delay. The fix is a recording run of that audit
 two SRAM powers, the port budgets at SS, TT and FF and the power split passed on 1.6 in s22, and
 the ECO's DEF built at four threads there equals the one built at eight in the working tree.
 The CI rehearsal ci23 (commit 7a13713) passed 13 of 13 steps in 24.9 minutes beside s22.
+
+Recording the exception audit (e32x) and the clean clone s23
+-------------------------------------------------------------
+
+e32x ran that audit alone with ``--record`` on q05_eco3, rebuilt in the working tree at commit
+a5bcb01, in 46 minutes. It wrote the four figures with s22's values (18, 1,682, 3 and
+10.833 ns), committed at ec7a761. ``make signoff`` in a clean clone of ec7a761 (s23, 95 minutes)
+then gave SIGNOFF PASS on all three current releases, 1.6 with its record passing on 23 of 23
+figures, and 0 failed steps. The release run of 1.6 at ec7a761 passed too. Both runs are
+recorded in runs/s23_signoff_1600.rst.

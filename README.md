@@ -31,8 +31,8 @@ s13 at commit 32b146a, which later runs printed again. Release 1.3 is the grade'
 ECO 2 (layout g05_eco2); its figures come from run e2s1 at commit 55051f3 and the runs in
 runs/g05_eco2.rst. Release 1.6 is the second low-power layout q05 with ECO 3 (layout
 q05_eco3); its figures come from e32r, its sign-off with `--record` in the working tree at commit
-16accec, and from its own checks, views and drop (runs/q05_eco3.rst), which s22 printed again
-from a clean clone of commit e72d10d. Releases 1.0 (r22), 1.2
+16accec, with the exception audit's figures from e32x at commit a5bcb01, and from its own checks,
+views and drop (runs/q05_eco3.rst), which s23 printed again from a clean clone of commit ec7a761. Releases 1.0 (r22), 1.2
 (g05), 1.4 (p02) and 1.5 (q05) stay buildable from the same checkout, and their figures are in
 doc/releases.rst.
 
@@ -64,24 +64,20 @@ their power on the kit's stand-in Liberty figures, so those figures are estimate
 
 ## Status
 
-Releases 1.1 and 1.3 are signed off from one clean clone, and release 1.6 passed every check but
-one there. Run s22, `make signoff` in a clean clone of commit e72d10d (138 minutes, three lanes of
-four threads beside other runs), gave SIGNOFF PASS on `shimmy_ilv_eco1` (1.1) and
-`shimmy_ilv_1200_eco2` (1.3), 30 checks each with the record, and on `shimmy_ilv_1200_lp2_eco3`
-(1.6) 29 passed and the record failed: the recording run e32r had left out the exception audit,
-so its four figures (exceptions, excepted endpoints, multicycles, maximum delays) are not in
-runs/signoff.csv. 1.6 is therefore not signed off. Every own check, both drops, the port budgets
-at three corners and the power split passed on 1.1, 1.3 and 1.6 in s22, `make eco3-cases` failed
+Releases 1.1, 1.3 and 1.6 are signed off from one clean clone. Run s23, `make signoff` in a clean
+clone of commit ec7a761 (95 minutes, three lanes of four threads), gave SIGNOFF PASS on
+`shimmy_ilv_eco1` (1.1), `shimmy_ilv_1200_eco2` (1.3) and `shimmy_ilv_1200_lp2_eco3` (1.6), 30
+checks each with the record, and 0 failed steps: every own check, both drops, the port budgets
+at three corners, the clock tree report and the power split passed, `make eco3-cases` failed
 1.5's RTL with the new case as it must, and all seven final DEFs equal releases 1.0 to 1.6 byte
-for byte (runs/release_defs.sha256). The release run of 1.6 (`--release` on q05_eco3 in the
-working tree at commit df4eeeb) gave the same result, 29 passed and the record failed for the
-same four figures. A recording run of the exception audit alone (`--only exceptions --record`)
-was started and had not finished when this was written. An independent review of ECO 3, given
-the first routed ECO, found the faults in rows H-1 to H-6 of the review table; the second ECO,
-e32, is the release.
+for byte (runs/release_defs.sha256, runs/s23_signoff_1600.rst). The release run of 1.6
+(`--release` on q05_eco3 in the working tree at commit ec7a761) gave SIGNOFF PASS with 30
+checks. Before it, e32x recorded the four figures of 1.6's exception audit that the recording
+run e32r had left out, which had failed the record of 1.6 in the earlier clean-clone run s22.
+An independent review of ECO 3, given the first routed ECO, found the faults in rows H-1 to H-6
+of the review table; the second ECO, e32, is the release.
 
 Open (doc/releases.rst and the known limits in doc/integration.rst give the details):
-- Release 1.6 is not signed off: sign-off's record check fails on four figures of the exception audit that its recording run left out (see above).
 - The hand-off views of 1.2 and 1.3, timed without drivers at the ports, miss the hold of `mem_rsp_data` by 10.6 and 10.5 ps at SS, and those of 1.4 the hold of `req_addr` by 0.2 ps at FF (review row G-8); 1.5 and 1.6 meet every group at SS, TT and FF.
 - Two aims of 1.5's plan are missed, on 1.6 too: 3,264 hold buffers (3,272 on 1.6) against g05's 3,156, of which the channel inputs keep 1,512 for the views' hold at FF, and 66 ps of clock skew on `clk_always_on` at SS against 1.3's 54 ps (runs/q05_channel_margin.rst).
 - Releases 1.1, 1.3 and 1.5 keep the register port's fault: a register reset within three core cycles after a forward can run another access, such as a write of CTRL (integration notes, Reset contract, gives the master's rule for them). 1.6 holds the access in the port.
@@ -118,8 +114,8 @@ every tool is on the path, and then runs the test command `make ci`.
 | `make port-budgets`, `clock-tree-report`, `worst-paths`, `eco-picture` | each port group's slack on the views at SS, TT and FF, the clock gates, clock buffers and hold buffers by kind, the worst paths for the run records, and the layout picture |
 
 `make help` lists the main targets, and tools/tools.mk and scripts/checks.mk hold the rest. A
-whole sign-off run takes 25 to 80 minutes, most of it the timing exception audit, and `make
-signoff` took 79 minutes in s21.
+whole sign-off run takes 25 to 90 minutes, most of it the timing exception audit, and `make
+signoff` took 95 minutes in s23.
 
 The grade's bench reads ECO 1's patched sources with the clock at 833 ps in its own design
 description, ECO 2's adds eco/eco2's patches, 1.4's and 1.5's add lp/rtl.patch and
