@@ -122,4 +122,5 @@ Releases 1.0, 1.2, 1.4 and 1.5 were rebuilt and compared, not signed off again; 
 sign-offs are s18 (1.0 and 1.2), s19 (1.4) and s21 (1.5). ``make check-cases`` is not part of
 ``make signoff`` and was not run for s23; the last run on record is in runs/s21_signoff_1500.rst
 (26 of 27 bad inputs as expected, ``bad_clamp_multicycle`` its one listed miss). No CI
-rehearsal ran beside s23.
+rehearsal ran beside s23; ci24, ``.ci/run`` with an empty HOME in a clean clone of commit e80b681,
+ran alone after it and passed 13 of 13 steps in 10.5 minutes.

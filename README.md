@@ -119,10 +119,9 @@ signoff` took 95 minutes in s23.
 
 The grade's bench reads ECO 1's patched sources with the clock at 833 ps in its own design
 description, ECO 2's adds eco/eco2's patches, 1.4's and 1.5's add lp/rtl.patch and
-lp/tb.patch, and 1.6's adds eco/eco3's, so CI runs them beside ECO 1's. The CI rehearsal ci23 (`.ci/run` with an empty HOME in a clean clone of commit 7a13713, three
-threads, beside a whole `make signoff` and a release run) passed all 13 steps in 24.9 minutes,
-over the 20 minutes aimed at; the two new steps, 1.6's bench and 1.5's RTL with its new case,
-took over a minute each of that.
+lp/tb.patch, and 1.6's adds eco/eco3's, so CI runs them beside ECO 1's. The CI rehearsal ci24 (`.ci/run` with an empty HOME in a clean clone of commit e80b681, alone on
+the machine) passed all 13 steps in 10.5 minutes; ci23 (commit 7a13713, beside a whole `make
+signoff` and a release run) had taken 24.9 minutes, over the 20 minutes aimed at.
 
 The project needs the machine's `signoff` command, the open flow scripts with their ASAP7 platform,
 synthesis, the router, the simulator, the equivalence checker, the open timer, netlist reader and
